@@ -99,7 +99,7 @@ def lambda_for(rng, qp):
     f = qp % 8
     o = qp // 8
     weight = rng.randint(2, 10)
-    return min(0xFFFF, (weight * model.DQ[f] ** 2 << (2 * o)) >> 37)
+    return min(0xFFFF, max(weight, (weight * model.DQ[f] ** 2 << (2 * o)) >> 37))
 
 
 def random_cu(case, n, qp=None):
