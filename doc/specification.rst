@@ -1,0 +1,684 @@
+=====================================
+Orinoco-TSE transform search engine
+=====================================
+
+The transform search engine (level ``tse``) takes one coding unit (CU) of
+inter-prediction residuals at a time, evaluates nine transform positions with
+and without the secondary transform, and returns the cheapest of the 18
+candidates as one 64-bit decision word. It is one hardened, flat ASAP7 block
+with eight ``fakeram_256x64`` macros, clocked at 1.125 GHz (889 ps) at the
+SS corner (0.63 V, 100 C). Ports, words and the configuration ring are
+specified in the interface manual (Orinoco-TSE interface, all sections). This
+manual gives the function bit-exactly, the schedule, memories, clocks,
+resets, modes, floorplan and budgets.
+
+All arithmetic below is on integers. ``>>`` is an arithmetic right shift
+(floor division by a power of two). ``clip16(x)`` limits x to -32768..32767.
+``rnd(x, s)`` is ``(x + 2**(s-1)) >> s``, which rounds half up.
+
+Coding unit
+===========
+
+A CU is N x N samples with N = 8, 16 or 32, and H = N/2. Its header gives N,
+the quantization parameter QP, the Lagrange multiplier lambda and a tag.
+
+Residual beats arrive in raster order, four samples a beat. Beat b holds
+samples ``r[y][x+i]`` for i = 0..3, with y = b div (N/4) and
+x = 4 (b mod (N/4)), sample i in bits ``[16i+15:16i]``. A CU has N*N/4 beats
+(16, 64 or 256). Each 16-bit sample is saturated to the 11-bit range
+-1024..1023 on entry, and every later step uses the saturated value.
+
+The intake also sums the squared samples of each quadrant: ``E_TL``, ``E_TR``,
+``E_BL`` and ``E_BR`` (quadrant TL holds x < H and y < H, TR holds x >= H and
+y < H, and so on). Each sum fits in 29 bits.
+
+Kernels
+=======
+
+Kernels are 8-bit signed integer matrices ``K[k][n]``, with k the output
+(frequency) index and n the input index. ``round()`` is to the nearest
+integer. No kernel value lies exactly half-way between two integers.
+
+DCT-2 of length N (4 to 32) has ``C2_N[0][n] = 32`` and, for k > 0,
+``C2_N[k][n] = round(32 * sqrt(2) * cos(pi * (2n+1) * k / (2N)))``.
+Every length takes its values from one table, ``T[j] =
+round(32 * sqrt(2) * cos(pi * j / 64))`` for j = 0..32, indexed by the angle
+``m = (k * (2n+1) * 32/N) mod 128`` folded into the first quadrant:
+
+.. list-table:: DCT-2 magnitude table T[j]
+   :header-rows: 1
+
+   * - j
+     - 0-7
+     - 8-15
+     - 16-23
+     - 24-32
+   * - T[j]
+     - 45 45 45 45 44 44 43 43
+     - 42 41 40 39 38 36 35 34
+     - 32 30 29 27 25 23 21 19
+     - 17 15 13 11 9 7 4 2 0
+
+The sign and index follow the quadrant of m: +T[m] for m <= 32, -T[64-m] for
+m <= 64, -T[m-64] for m <= 96 and +T[128-m] otherwise.
+
+DST-7 of length L (4, 8 or 16) is
+``S7_L[k][n] = round(64 * sqrt(L/(2L+1)) * sin(pi * (2k+1) * (n+1) / (2L+1)))``.
+DCT-8 of length L is
+``C8_L[k][n] = round(64 * sqrt(L/(2L+1)) * cos(pi * (2k+1) * (2n+1) / (4L+2)))``,
+which equals ``(-1)**k * S7_L[k][L-1-n]`` exactly, so only the DST-7 tables
+are stored.
+
+.. list-table:: DST-7 of length 4 and 8 (rows k, columns n)
+   :header-rows: 1
+
+   * - L
+     - rows
+   * - 4
+     - [15 27 37 42] [37 37 0 -37] [42 -15 -37 27] [27 -42 37 -15]
+   * - 8
+     - [8 16 23 30 35 39 42 44] [23 39 44 35 16 -8 -30 -42]
+       [35 42 16 -23 -44 -30 8 39] [42 23 -30 -39 8 44 16 -35]
+       [44 -8 -42 16 39 -23 -35 30] [39 -35 -8 42 -30 -16 44 -23]
+       [30 -44 35 -8 -23 42 -39 16] [16 -30 39 -44 42 -35 23 -8]
+
+The 16-point table follows from the formula; the reference model prints it
+(``python3 model/tse_model.py --kernels``). Its first row is
+4 8 13 17 20 24 28 31 34 36 39 41 42 43 44 45.
+
+The secondary transform uses ``S7_16`` as its 16 x 16 matrix.
+
+Each kernel of length L has the nominal gain 32 * sqrt(L) over the
+orthonormal transform. The shifts below are chosen from these gains.
+
+Positions and planes
+====================
+
+The nine positions keep all or part of the residual and transform it with a
+horizontal and a vertical kernel. ``F_N`` is DST-7 of length N for N <= 16
+and DCT-2 of length 32 for N = 32, the full-length kernel of the sub-block
+transform.
+
+.. list-table:: Positions
+   :header-rows: 1
+
+   * - Position
+     - Residual kept
+     - Horizontal
+     - Vertical
+     - Plane, columns
+     - Rows
+     - Gain class
+   * - 0
+     - whole CU
+     - C2_N
+     - C2_N
+     - A, 0..N-1
+     - 0..N-1
+     - unit
+   * - 1
+     - left half
+     - C8_H
+     - F_N
+     - C, 0..H-1
+     - 0..N-1
+     - half
+   * - 2
+     - right half
+     - S7_H
+     - F_N
+     - C, H..N-1
+     - 0..N-1
+     - half
+   * - 3
+     - top half
+     - F_N
+     - C8_H
+     - B (A at N = 32), 0..N-1
+     - 0..H-1
+     - half
+   * - 4
+     - bottom half
+     - F_N
+     - S7_H
+     - B (A at N = 32), 0..N-1
+     - H..N-1
+     - half
+   * - 5
+     - top-left quarter
+     - C8_H
+     - C8_H
+     - C, 0..H-1
+     - 0..H-1
+     - unit
+   * - 6
+     - top-right quarter
+     - S7_H
+     - C8_H
+     - C, H..N-1
+     - 0..H-1
+     - unit
+   * - 7
+     - bottom-left quarter
+     - C8_H
+     - S7_H
+     - C, 0..H-1
+     - H..N-1
+     - unit
+   * - 8
+     - bottom-right quarter
+     - S7_H
+     - S7_H
+     - C, H..N-1
+     - H..N-1
+     - unit
+
+Row transform
+-------------
+
+The row engine transforms each row y once per kernel and writes three planes.
+Plane values are ``clip16(rnd(sum, s))`` of the kernel sums below.
+
+.. list-table:: Planes
+   :header-rows: 1
+
+   * - Plane
+     - Column c holds
+     - Shift s
+     - Written
+   * - A
+     - ``sum_x C2_N[c][x] r[y][x]``
+     - log2 N
+     - always
+   * - B
+     - ``sum_x S7_N[c][x] r[y][x]``
+     - log2 N
+     - N <= 16
+   * - C, c < H
+     - ``sum_{x<H} C8_H[c][x] r[y][x]``
+     - log2 H
+     - always
+   * - C, c >= H
+     - ``sum_{x<H} S7_H[c-H][x] r[y][x+H]``
+     - log2 H
+     - always
+
+At N = 32, positions 3 and 4 read plane A, since F_32 is DCT-2.
+
+Column transform
+----------------
+
+A position with plane P, first column c0, first row y0 and vertical kernel
+V of length M (N for positions 0 to 2, H otherwise) has the coefficients
+
+``X_p[v][h] = clip16(rnd(sum_{m<M} V[v][m] * P[y0+m][c0+h], t))``
+
+for v = 0..M-1 and h = 0..W-1, with W the width of the kept residual. The
+shift t is 10, and 9 for positions 3 and 4. These shifts make the
+coefficients of unit-class positions equal to the orthonormal transform's
+(gain 1), and those of half-class positions sqrt(2) times larger, since a
+shift can only move gain in factors of two.
+
+Secondary transform
+-------------------
+
+For each position, the top-left 4 x 4 block (v < 4, h < 4) forms the vector
+``u[4v+h] = X_p[v][h]``. The secondary block is
+``Y_p[k] = clip16(rnd(sum_{n<16} S7_16[k][n] * u[n], 7))``, and it replaces
+X_p[k div 4][k mod 4] in candidate s = 1. The shift removes the kernel's gain
+of 128.
+
+Quantization and cost
+=====================
+
+Each coefficient c of a candidate (its position's X_p, with the top-left
+block replaced by Y_p when s = 1) is quantized with the index
+``q = QP + 4`` for half-class positions and ``q = QP`` otherwise. The
+added 4 is a factor of sqrt(2) in the step, which matches the half-class gain.
+
+.. list-table:: Quantizer tables, f = q mod 8
+   :header-rows: 1
+
+   * - f
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - SC[f]
+     - 32768
+     - 30048
+     - 27554
+     - 25268
+     - 23170
+     - 21247
+     - 19484
+     - 17867
+   * - DQ[f]
+     - 32768
+     - 35734
+     - 38968
+     - 42495
+     - 46341
+     - 50535
+     - 55109
+     - 60097
+
+``SC[f] = round(32768 * 2**(-f/8))`` and ``DQ[f] = round(32768 * 2**(f/8))``.
+With o = q div 8 (0 to 10) and the CU's rounding offset F (8 bits, from the
+configuration for the CU's size):
+
+* level ``l = (|c| * SC[f] + (F << (4 + o))) >> (12 + o)``. The step is
+  ``2**((q - 24)/8)`` and F is the rounding offset in 1/256 of a step.
+* reconstruction ``e = (l * DQ[f] + 2**(17 - o)) >> (18 - o)``.
+* squared error ``(|c| - e)**2``.
+* rate ``1`` for l = 0, else ``2 * floor(log2(l + 1)) + 2``: the
+  exp-Golomb order-0 length plus one sign bit.
+
+The scale and reconstruction tables together cover q = 0..83, the 80 values
+of QP plus the half-class offset.
+
+Candidate sums
+--------------
+
+For candidate i = 2p + s:
+
+* ``Dq`` is the sum of squared errors over its coefficients, halved
+  (``>> 1``, after summing) for half-class positions.
+* ``D = Dq + E_p``, where E_p is the residual energy that the position
+  discards: 0 for position 0, E_TR + E_BR for 1, E_TL + E_BL for 2,
+  E_BL + E_BR for 3, E_TL + E_TR for 4, and the three other quadrants for 5
+  to 8. Coefficients and energies are then on one orthonormal scale, so that
+  every position's distortion counts the whole CU.
+* ``R`` is the sum of rates and ``Z`` the count of nonzero levels.
+* cost ``J = 16 * D + lambda * R`` in 48 bits, lambda being the header's
+  unsigned 12.4 value. J stays below 2**45.
+
+A candidate is valid when its enable bit (of the configuration that the CU
+took at its header) is set, and Z is even for s = 0 or odd for s = 1. The
+decision is the valid candidate of least J, a tie going to the lower index.
+With no valid candidate the decision has found = 0, index 0 and cost
+0xFFFF_FFFF_FFFF.
+
+Schedule and throughput
+=======================
+
+``LANES`` is the number of multiply-accumulate lanes in each engine, a
+multiple of four from 12 to 20. It is 16 in this design. The figures below
+are at 16 lanes.
+
+Row engine
+----------
+
+A row's outputs are N values for plane A, N for plane B (N <= 16) and H for
+plane C: each residual feeds C's left outputs if x < H, or its right ones.
+Every lane has ``S = ceil(outputs / LANES)`` accumulators, one an issue
+slot, and each residual is held for S cycles while the lanes accumulate it
+into slot 0, 1 and so on. C's accumulators are emptied after x = H-1 and
+reused for the right half-row.
+
+.. list-table:: Row pass at 16 lanes
+   :header-rows: 1
+
+   * - N
+     - Outputs a residual
+     - S
+     - Cycles
+   * - 8
+     - 20
+     - 2
+     - 128
+   * - 16
+     - 40
+     - 3
+     - 768
+   * - 32
+     - 48
+     - 3
+     - 3072
+
+The row engine starts on row 0 as soon as its words are written and reads
+the residual buffer that the intake is writing. Its reads take the single
+port when due (one cycle in 4S) and the intake holds ``res_ready`` low in
+that cycle. The transposer collects four rows and writes each column's word
+to the three plane macros in parallel.
+
+Column engine
+-------------
+
+The lanes form LANES/4 groups of four. A task is four consecutive outputs v
+of one column over the M inputs of its position, so it takes M cycles on one
+group. Groups that work on one column share its operand stream, and tasks
+follow each other across columns and positions without a gap. Positions run
+in the order 5, 6, 7, 8, 3, 4, 1, 2, 0, and within a position columns and
+tasks run in increasing order. The full block comes last, and its top-left
+block is among its first outputs, so the secondary transform adds no tail.
+
+.. list-table:: Column pass at 16 lanes (cycles)
+   :header-rows: 1
+
+   * - N
+     - Quarters
+     - Halves 3, 4
+     - Halves 1, 2
+     - Full
+     - Total
+     - Bound
+   * - 8
+     - 16
+     - 16
+     - 32
+     - 32
+     - 96
+     - none
+   * - 16
+     - 128
+     - 128
+     - 256
+     - 256
+     - 768
+     - 800
+   * - 32
+     - 1024
+     - 1024
+     - 2048
+     - 2048
+     - 6144
+     - 6400
+
+The 16x16 column pass is 12,288 lane-cycles. The bound of the requirements,
+800 cycles at 16 lanes, scales as 12,800/LANES for a 16x16 CU and eight
+times that for a 32x32 CU.
+
+Secondary, quantization and decision
+-------------------------------------
+
+Four secondary MAC units take 64 cycles a block and 576 a CU at every size.
+A queue of nine blocks feeds them. Quantize and cost has four lanes and sees
+4*N*N primary coefficients of the nine positions (1,024 at 16x16)
+plus 144 secondary coefficients. The sums of a position are
+complete when its last primary and secondary coefficients are costed; the
+decision follows the full block, and a two-entry queue holds decisions for
+the output port.
+
+Admission rule
+--------------
+
+The intake takes a header whenever it has none pending, into a pending
+register, and takes no rule into account for it. The residual beats of the
+pending CU wait (``res_ready`` low) until its rule holds. The intake keeps
+three counters of the work already admitted, each counting down by one a
+cycle to zero: ``row_left``, ``col_left`` and ``sec_left``, the cycles
+until the row engine, the column engine and the secondary transform have
+finished every admitted CU. With ``R(N) = rowpass(N) + N/4 + c_row``,
+``C(N) = colpass(N) + c_col`` and ``Q = 576 + c_sec``, the beats of a CU of
+size N are admitted when
+
+* a residual buffer is free,
+* ``row_left <= N/4``: the row engine is done with the previous CU by the time
+  this CU's first row is written,
+* ``col_left <= R(N)``: the column engine is free when this row pass ends,
+* ``sec_left <= R(N)``: the secondary transform has finished every earlier
+  CU when this CU's column pass starts.
+
+On admission ``row_left`` is set to R(N), ``col_left`` to R(N) + C(N), and
+``sec_left`` to max(R(N), sec_left) + Q. The constants ``c_row``,
+``c_col`` and ``c_sec`` cover the engines' pipeline fill and are given
+with the RTL's parameters (``tse_pkg``). The rule is a latency rule only:
+buffer flags alone keep the data safe, so back-pressure on the decision port
+slows the engines without loss.
+
+Resulting figures
+-----------------
+
+.. list-table:: Figures at 16 lanes without back-pressure
+   :header-rows: 1
+
+   * - Stream
+     - Interval (cycles)
+     - Bound
+     - Latency from the last beat
+     - Limit
+   * - 8x8 back to back
+     - about 580, set by the secondary transform
+     - none
+     - about 800
+     - none
+   * - 16x16 back to back
+     - about 780, set by the row engine
+     - 800
+     - about 1,550
+     - 1,640
+   * - 32x32 back to back
+     - about 6,170, set by the column engine
+     - 6,400
+     - about 9,000
+     - 12,840
+   * - mixed
+     - as the rule gives, measured by the workload
+     - none
+     - within each size's limit
+     - as above
+
+The latency limit is twice the bound plus 40 cycles. The testbench prints
+the measured figures, and runs/ records them with the run that made them.
+
+Memories
+========
+
+All eight macros are ``fakeram_256x64`` behind the wrapper
+``tse_sram_256x64``: one port, one read or one write a cycle. A write
+replaces the word. Read data is valid in the cycle after the read and
+undefined otherwise, so every capture register loads only then.
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Holds
+     - Word layout
+   * - ``u_res_buf0``, ``u_res_buf1``
+     - the residuals of one CU
+     - beat b at address b, samples saturated and sign-extended to 16 bits
+   * - ``u_plane_a0``, ``u_plane_b0``, ``u_plane_c0``
+     - planes A, B and C of set 0
+     - column c, rows 4j..4j+3 at address c*(N/4) + j, row 4j+i in bits [16i+15:16i]
+   * - ``u_plane_a1``, ``u_plane_b1``, ``u_plane_c1``
+     - planes of set 1
+     - as set 0
+
+A 32x32 plane fills one macro (256 words). Each buffer and plane set has a
+full flag. The intake never writes a residual buffer before the row engine
+has released it, and the row engine never writes a plane set before the
+column engine has released it.
+
+The kit's simulation model of the macro ORs a write into the old word, so
+every simulation of this design binds the project's own model
+(``tb/fakeram_256x64.sv``), which has the behaviour above.
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 889 ps
+     - everything but the ring
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - the ring chain, its shadow and handshake registers
+
+Both resets are synchronous and active low.
+
+``rst_n`` clears the core: the pipeline, every buffer flag, the counters,
+the admission counters and the active configuration, which returns to all
+candidates enabled and offsets of 43. It holds ``res_ready`` and
+``dec_valid`` low. Those two registers take the ``rst_n`` port at their
+inputs, so they drop at the first edge that samples the reset, one edge
+before the rest of the core, which sees a registered copy. No transfer
+completes into logic in reset. During ``rst_n`` the core still answers both
+ring handshakes: an update is acknowledged and has no effect, and a capture
+loads zero counters. The core resets nothing of the ring.
+
+``ring_rst_n`` resets the chain's configuration part to the same defaults,
+clears its status part and both request registers, and holds ``ring_so``
+low. The ring ignores its command inputs while in reset. The shadow and the
+status hold register have no reset, so a handshake cut by either reset never
+copies cleared values. The core keeps its active configuration through a
+ring reset.
+
+Minimum reset lengths
+---------------------
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles. Every core
+register clears at the second edge of the reset (the first loads the
+registered copy), and the other two edges cover the synchronizers that
+carry the ring's requests.
+
+``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles. The
+first edge drops both requests. The core sees a request fall within three
+``clk`` cycles and drops its acknowledge, which the ring's synchronizers
+reach within two more ``ring_clk`` edges, so when the reset ends no
+handshake is half done on either side. This assumes ``clk`` runs, at least
+as fast as ``ring_clk``.
+
+Both resets may overlap in any order.
+
+Configuration handshakes
+------------------------
+
+``ring_update`` copies the chain's configuration part into the shadow and
+raises the update request. The core copies the shadow into its active
+configuration when the synchronized request rises, outside reset, and
+acknowledges. The request falls when the synchronized acknowledge rises, and
+the acknowledge when the synchronized request falls. ``ring_capture`` works
+alike with its own request: the core copies its counters into the hold
+register and acknowledges, and the ring loads the hold register into the
+chain's status part when the synchronized acknowledge rises. A command that
+arrives while its handshake is still busy is ignored. A handshake ends
+within 10 ``ring_clk`` cycles, so a controller leaves 10 cycles between a
+command and the next command or shift. Each CU takes the active
+configuration when its header is accepted.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk`` at 889 ps, ``ring_clk`` at 5 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both at 10 ns
+     - ``scan_en`` = 1
+
+Scan is full, with clock gating. Scan flops (SDFH) replace the flops after
+the floorplan and are stitched by placement after global placement into
+eight chains on ``clk`` and one on ``ring_clk``. No chain ends on a
+synchronizer's first stage. Clock gates are ICG cells behind
+``tse_clock_gate``, with their test enable on ``scan_en``. Synchronizers
+are two flops behind ``tse_sync2``.
+
+Floorplan
+=========
+
+The block is an L: a rectangle with a notch at its northeast corner, 40% of
+the width by 45% of the height, ceded to the motion-search reference cache.
+No cell, wire, grid shape or pin of this block lies in the notch. Residual
+pins are on the west edge, decision pins on the south edge's east half, ring
+pins on its west half, and clock, reset and scan pins in its middle.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Holds
+   * - West arm, north of the bar and west of the notch
+     - intake at the west edge; ``u_res_buf0/1`` side by side near the west
+       edge, pins facing east; the row lanes as columns running north to
+       south, kernel generator at the arm's north edge; the transposer
+       along the arm's south side
+   * - Junction, the top of the bar
+     - the six plane macros in one row of about 125 um, in back-to-back
+       pairs whose pins face a shared channel of at least 5 um, with the
+       capture registers, hold buffers and a clock driver for each macro
+   * - Bar, west and middle
+     - the column lanes as columns under the planes, operand buffer and
+       kernel generator beside them
+   * - Bar, east, under the notch
+     - secondary transform, quantize and cost, candidate sums and the
+       decision queue, next to the ``dec_`` pins
+   * - Bar, south-west
+     - ring, synchronizers and status counters, next to the ``ring_`` pins
+
+Macros are placed R0 or MY only, so that their M4 pins stay on a vertical
+edge. Each lane's product, accumulator and output registers are placed by
+script at fixed slots, bit b of every register of a lane at the same
+position along the lane, and each is within 1 um of its slot after
+detailed placement and after routing.
+
+Outline
+-------
+
+The core of the L, less the notch, is sized for 54% utilization, counting
+standard cells with scan flops and hold buffers, and the macros. With a
+bounding box W x W and a notch of 0.4 W x 0.45 W the L has 0.82 W**2, so
+``W = sqrt((cells + macros) / (0.54 * 0.82))``, rounded up so that every
+edge lies on the 0.054 um site grid and the 0.27 um row grid. The estimate
+of the plan is W = 178.2 um with a notch of 71.28 x 80.19 um. The outline
+is fixed at RTL freeze from the measured area.
+
+Power and routing
+-----------------
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and M6 straps
+that also cross the macros' M4 supply pins, and M8 and M9 straps for power
+only. The block is fed through its M9 straps. Static drop is at most 3% per
+rail with 3.5 mW per macro.
+
+Budgets
+=======
+
+Every register-to-register path has one cycle of 889 ps, less 25 ps of
+setup uncertainty and a 5% derate. A macro read (218 ps in its typical-only
+view, plus 10%) ends in a capture register beside the macro, and the
+broadcast operand and kernel word are registered once per lane group. Each
+multiply has its own product register, and the accumulator adds and clears
+in the next cycle.
+
+.. list-table:: Port budgets (of the port's clock)
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Input and output delay
+   * - Residual intake
+     - ``res_*``
+     - 355 ps
+   * - Decision
+     - ``dec_*``
+     - 445 ps
+   * - Ring
+     - ``ring_*``
+     - 2.25 ns
+   * - Resets and scan in ``func``
+     - ``rst_n``, ``ring_rst_n`` (against its clock), ``scan_*``
+     - 445 ps
+   * - Every port in ``shift``
+     - all
+     - 3.0 ns
+
+Port delays count from the mean clock arrival at the registers, so port
+registers stay on the balanced tree within 30 ps of that mean. SLVT cells
+are at most 25% of all cells, with LVT as the base Vt.
