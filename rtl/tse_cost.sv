@@ -66,6 +66,7 @@ module tse_cost
   cu_meta_t    meta [2];
 
   logic        priority_stall;
+  logic [2:0]  sec_wait;
   logic        take_primary;
   logic        beat_valid [BEAT_STAGES];
   beat_t       beat [BEAT_STAGES];
@@ -187,8 +188,8 @@ module tse_cost
     assign meta[slot] = value;
   end
 
-  // a secondary beat that finds a primary beat in its cycle holds the stream for the
-  // next one, so it never waits twice
+  // a secondary beat waits up to eight cycles for a gap in the primary stream and then
+  // holds the stream for one cycle, well within the 16 cycles to the next one
   assign cf_ready = ~queue_stall & ~priority_stall;
   assign take_primary = cf_valid & cf_ready;
   assign sec_take = sec_valid & ~take_primary;
@@ -196,8 +197,10 @@ module tse_cost
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_stall <= 1'b0;
+      sec_wait <= 3'd0;
     end else begin
-      priority_stall <= sec_valid & take_primary;
+      priority_stall <= sec_valid & take_primary & (sec_wait == 3'd7);
+      sec_wait <= (sec_valid & ~sec_take) ? sec_wait + 3'd1 : 3'd0;
     end
   end
 

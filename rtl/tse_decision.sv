@@ -19,7 +19,6 @@ module tse_decision (
   logic        pop;
   logic        head_load;
   logic        tail_load;
-  logic        head_clock;
   logic        tail_clock;
   logic [63:0] tail;
 
@@ -31,13 +30,6 @@ module tse_decision (
   assign head_load = (push & ((count == 2'd0) | ((count == 2'd1) & pop))) | (pop & (count == 2'd2));
   assign tail_load = push & (count == 2'd1) & ~pop;
 
-  tse_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clock)
-  );
-
   tse_clock_gate u_tail_gate (
     .clk         (clk),
     .enable      (tail_load),
@@ -45,8 +37,11 @@ module tse_decision (
     .gated_clk   (tail_clock)
   );
 
-  always_ff @(posedge head_clock) begin
-    dec_data <= (count == 2'd2) ? tail : word;
+  // the port register stays on the ungated clock, next to dec_valid
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      dec_data <= (count == 2'd2) ? tail : word;
+    end
   end
 
   always_ff @(posedge tail_clock) begin
