@@ -181,6 +181,12 @@ module tb;
   logic [63:0] last_dec_data = '0;
   bit offer_open = 1'b0;
   longint offer_cycle = 0;
+  bit outputs_held = 1'b0;
+  logic held_res_ready = 1'b0;
+  logic held_dec_valid = 1'b0;
+  logic [63:0] held_dec_data = '0;
+  bit ring_so_held = 1'b0;
+  logic held_ring_so = 1'b0;
 
   longint header_event = -1;
   longint end_event = -1;
@@ -430,6 +436,11 @@ module tb;
 
   // core clock domain: sample at the edge, drive after it
   task automatic check_ports();
+    if (outputs_held) begin
+      if (res_ready !== held_res_ready) fail("res_ready changed between edges, after an input changed");
+      if (dec_valid !== held_dec_valid) fail("dec_valid changed between edges, after an input changed");
+      if (dec_data !== held_dec_data) fail("dec_data changed between edges, after an input changed");
+    end
     if (reset_past1 !== 1'b1 || reset_past2 !== 1'b1) begin
       if (res_ready !== 1'b0) fail("res_ready is not low in reset or in the cycle after it");
       if (dec_valid !== 1'b0) fail("dec_valid is not low in reset or in the cycle after it");
@@ -586,6 +597,10 @@ module tb;
 
   task automatic drive_ports();
     beat_t beat;
+    outputs_held = outputs_defined;
+    held_res_ready = res_ready;
+    held_dec_valid = dec_valid;
+    held_dec_data = dec_data;
     dec_ready = next_ready();
     if (settings_done) begin
       void'(play.pop_front());
@@ -657,7 +672,9 @@ module tb;
       if (ring_defined) begin
         if (ring_past1 === 1'b0 && ring_so !== 1'b0) fail("ring_so is not low in ring reset");
         if ($isunknown(ring_so)) fail("ring_so is unknown");
+        if (ring_so_held && ring_so !== held_ring_so) fail("ring_so changed between edges, after an input changed");
       end
+      ring_so_held = 1'b0;
       if (ring_rst_n === 1'b0) ring_defined = 1'b1;
       ring_past1 = ring_rst_n;
     end
@@ -667,6 +684,8 @@ module tb;
     @(posedge ring_clk);
     so = ring_so;
     #(RING_DRIVE_PS * 1ps);
+    ring_so_held = ring_defined;
+    held_ring_so = ring_so;
   endtask
 
   task automatic ring_wait(input int count);
@@ -789,7 +808,7 @@ module tb;
     wait_idle();
     clk_wait(8);
     ring_align();
-    ring_command(1'b0, 1'b1);
+    ring_command(1'b1, 1'b1);
     if (chain_known[31:0] !== '1) fail("status counters moved during a quiet capture");
     ring_shift_in(chain_model);
     $display("status: %0d decisions and %0d protocol errors since the last core reset", decisions_seen, errors_seen);
