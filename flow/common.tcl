@@ -1,0 +1,104 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+file mkdir $flow_dir
+
+proc fail {message} {
+  puts "ERROR: $message"
+  exit 1
+}
+
+proc read_libraries {} {
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# the count of SDC names that match nothing is kept for the stages that judge it
+proc read_constraints {} {
+  utl::teeStringBegin
+  foreach sdc $::sdc_files {
+    read_sdc $sdc
+  }
+  set log [utl::teeStringEnd]
+  set ::sdc_unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $log]
+  puts "constraints: $::sdc_unmatched names match nothing"
+  source [file join $::platform_dir setRC.tcl]
+  foreach {layer resistance} $::upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+}
+
+proc open_stage {name} {
+  read_libraries
+  read_db [file join $::flow_dir $name.odb]
+  read_constraints
+}
+
+proc save_stage {name {def 0}} {
+  write_db [file join $::flow_dir $name.odb]
+  if {$def} {
+    write_def [file join $::flow_dir $name.def]
+  }
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
+}
+
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc master_area {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    fail "no master $name"
+  }
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+proc notch_box {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [expr {[$die xMax] - [$die xMin]}]
+  set height [expr {[$die yMax] - [$die yMin]}]
+  set notch_width [expr {round($width * $::notch_width_share)}]
+  set notch_height [expr {round($height * $::notch_height_share)}]
+  return [list [expr {[$die xMax] - $notch_width}] [expr {[$die yMax] - $notch_height}] [$die xMax] [$die yMax]]
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc report_timing_summary {} {
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+  report_checks -path_delay max -group_path_count 20 -format end
+  report_tns
+  report_wns
+  report_worst_slack -max
+}
+
+proc find_macro {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set inst_name [plain_name $inst]
+    if {$inst_name eq $name || [string first "$name." $inst_name] == 0 || [string first "$name/" $inst_name] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "macro $name matches [llength $found] instances"
+  }
+  return [lindex $found 0]
+}

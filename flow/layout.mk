@@ -1,0 +1,67 @@
+# layout from the floorplan to detailed placement, one script and database a stage
+FLOW_DIR ?= build/flow
+LAYOUT_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/tse.v
+LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_THREADS ?= 4
+export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS
+export LAYOUT_DIR := $(FLOW_DIR)
+
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+LAYOUT_CONSTRAINTS := $(or $(SDC_FILES),$(wildcard constraints/*.sdc constraints/*/*.sdc))
+PLACED_DEF := $(FLOW_DIR)/5_global_place.def
+PLACED_NETLIST := $(FLOW_DIR)/6_detail_place.v
+LAYOUT_PICTURE ?= doc/layout.png
+
+# one stage: its script, with the log kept and its tail shown on a failure
+define run_layout
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@grep -E '^(floorplan|scan|slots|placement|routing|cells|constraints):' $(FLOW_DIR)/logs/$(1).log || true
+endef
+
+.PHONY: floorplan pdn scan slots global-place place layout-picture layout-check layout-clean
+
+$(FLOW_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_COMMON)
+	$(call run_layout,floorplan)
+
+$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+	$(call run_layout,pdn)
+
+$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+	$(call run_layout,scan_swap)
+
+$(FLOW_DIR)/4_slots.odb $(FLOW_DIR)/slots.tsv &: $(FLOW_DIR)/3_scan.odb flow/place_slots.tcl $(LAYOUT_COMMON)
+	$(call run_layout,place_slots)
+
+$(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/5_global_place.def &: $(FLOW_DIR)/4_slots.odb flow/global_place.tcl $(LAYOUT_COMMON)
+	$(call run_layout,global_place)
+
+$(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.def $(PLACED_NETLIST) &: $(FLOW_DIR)/5_global_place.odb \
+    $(FLOW_DIR)/slots.tsv flow/detail_place.tcl flow/slot_report.tcl $(LAYOUT_COMMON)
+	$(call run_layout,detail_place)
+
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+pdn: $(FLOW_DIR)/2_pdn.odb
+scan: $(FLOW_DIR)/3_scan.odb
+slots: $(FLOW_DIR)/4_slots.odb
+global-place: $(FLOW_DIR)/5_global_place.odb
+place: $(FLOW_DIR)/6_detail_place.odb
+
+# the picture needs a viewer that reads DEF and saves images without a display
+$(LAYOUT_PICTURE): $(FLOW_DIR)/6_detail_place.def flow/picture.tcl flow/settings.tcl
+	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER names no viewer))
+	LAYOUT_PICTURE_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+
+layout-picture: $(LAYOUT_PICTURE)
+
+# the placed design against the floorplan and scan targets
+$(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_floorplan.tcl flow/settings.tcl
+	@rm -f $@
+	LAYOUT_CHECK_DEF=$< $(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || { grep -E '^(FAIL|info)' $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
+	@grep -E '^(pass|FAIL|checks)' $(FLOW_DIR)/logs/check_floorplan.log
+	@touch $@
+
+layout-check: $(FLOW_DIR)/check_floorplan.pass
+
+layout-clean:
+	rm -rf $(FLOW_DIR)/[1-6]_* $(FLOW_DIR)/slots.tsv $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/check_floorplan.pass

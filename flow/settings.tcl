@@ -1,0 +1,116 @@
+proc setting {name default} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# platform
+set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set cell_lefs [list \
+  [file join $lef_dir asap7sc7p5t_28_L_1x_220121a.lef] \
+  [file join $lef_dir asap7sc7p5t_28_SL_1x_220121a.lef]]
+set macro_lefs [list [file join $lef_dir fakeram_256x64.lef]]
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
+    lassign [split $group _] kind date
+    lappend slow_libs {*}[glob -directory $lib_dir asap7sc7p5t_${kind}_${vt}_SS_nldm_${date}.lib*]
+  }
+}
+lappend slow_libs [file join $lib_dir fakeram_256x64.lib]
+set site_name asap7sc7p5t
+set thread_count [setting LAYOUT_THREADS 4]
+
+# design
+set design_top tse
+set netlist_file [setting LAYOUT_NETLIST build/synth/tse.v]
+set sdc_files [setting LAYOUT_SDC constraints/func.sdc]
+set flow_dir [setting LAYOUT_DIR build/flow]
+
+# floorplan: outline
+set core_utilization 0.54
+set notch_width_share 0.40
+set notch_height_share 0.45
+set hold_buffer_count 1500
+set hold_buffer_cell BUFx2_ASAP7_75t_L
+set plain_flop_cell DFFHQNx1_ASAP7_75t_L
+set scan_flop_cell SDFHx1_ASAP7_75t_L
+
+# floorplan: macros, with positions in shares of the die width and gaps in um
+set macro_cell fakeram_256x64
+set macro_halo 1.0
+set res_buffers {u_res_buf0 u_res_buf1}
+set res_buffer_west 0.0
+set res_buffer_channel 6.0
+set plane_macros {u_plane_a0 u_plane_b0 u_plane_c0 u_plane_a1 u_plane_b1 u_plane_c1}
+set plane_row_west 0.04
+set plane_channel 7.0
+set plane_pair_gap 2.0
+
+# floorplan: taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25.0
+set tap_reach 30.0
+
+# floorplan: pins, spans in shares of the die width; a port takes the first
+# group that it matches
+set pin_layer_west M4
+set pin_layer_south M5
+set pin_groups {
+  west  {res_*}                                                 0.56 0.74
+  south {ring_si ring_shift ring_update ring_capture ring_so}   0.10 0.36
+  south {clk rst_n ring_clk ring_rst_n scan_*}                  0.40 0.54
+  south {dec_*}                                                 0.58 0.96
+}
+set strap_clearance 0.05
+
+# power grid
+set rail_width 0.018
+set straps {
+  M5 {width 0.12 spacing 0.192 pitch 4.32 offset 1.08}
+  M6 {width 0.288 spacing 0.224 pitch 4.32 offset 1.08}
+  M8 {width 1.2 spacing 1.6 pitch 10.8 offset 2.0}
+  M9 {width 1.2 spacing 1.6 pitch 10.8 offset 2.0}
+}
+set macro_straps {
+  M5 {width 0.12 spacing 0.192 pitch 2.16 offset 0.54}
+}
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# scan
+set scan_chains {clk 8 ring_clk 1}
+set scan_band_height 5.4
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set sync_first_stage {(^|\.)stage1($|[$\[_])}
+
+# lane slots: row lanes run north to south in the arm, column lanes west to
+# east under the planes; the bands in um stay free for the logic around them
+set row_lanes {^u_row\.lane\[(\d+)\]\.u_lane\.}
+set column_lanes {^u_col\.group\[(\d+)\]\.lane\[(\d+)\]\.u_lane\.}
+set lane_registers {product accumulator result}
+set row_lane_bands {west 2.0 east 2.0 south 8.0 north 6.0}
+set column_lane_bands {west 2.0 east 2.0 south 10.0 north 6.0}
+set slot_fill 0.6
+set slot_tolerance 1.0
+
+# global placement and the routing estimate, with more room kept on the
+# layers that the cell pins crowd
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set place_density 0.60
+set place_timing_driven 1
+set place_routability_driven 0
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# repair
+set slvt_limit 0.25
+
+# checks
+set utilization_ceiling 0.70
