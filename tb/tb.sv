@@ -191,17 +191,14 @@ module tb;
   longint header_event = -1;
   longint end_event = -1;
   longint stall_event = -1;
-  longint offer_event = -1;
 
   int decisions_seen = 0;
   int errors_seen = 0;
   int decisions_total = 0;
   int beats_taken = 0;
   int probes_done = 0;
-  int probe_headers = 0;
   bit probe_took_alternative = 1'b0;
 
-  bit source_enable = 1'b1;
   bit beat_offered = 1'b0;
   bit settings_request = 1'b0;
   bit settings_done = 1'b0;
@@ -480,7 +477,6 @@ module tb;
       entry.last_cycle = -1;
       pending.push_back(entry);
       header_event = cycle;
-      if (item.probe) probe_headers++;
     end
     if (beat.ends_cu) begin
       if (pending.size() == 0) fail($sformatf("last beat of %s without its header", cu_name(beat.case_id, beat.cu)));
@@ -553,7 +549,6 @@ module tb;
         offer_open = 1'b1;
         offer_cycle = cycle;
       end
-      offer_event = cycle;
       if (dec_ready === 1'b1) take_decision();
     end
     if (beat_offered && res_valid === 1'b1 && res_ready !== 1'b1) stall_event = cycle;
@@ -611,7 +606,7 @@ module tb;
       res_valid = 1'b0;
       res_hdr = traffic_below(2) == 1;
       res_data = traffic_word();
-      if (source_enable && play.size() > 0 && !settings_request) begin
+      if (play.size() > 0 && !settings_request) begin
         beat = beats[play[0].beat];
         if (beat.kind == 4'd2) begin
           settings_request = 1'b1;
