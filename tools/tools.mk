@@ -1,0 +1,39 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+export GATESYN EQCHECK
+
+TOOL_VERSIONS = $(GATESYN) --version; $(LAYPNR) -version; $(POPPY) --version; $(EQCHECK) --version
+
+# liberty at the SS corner: the first file sets the units, so the macro's
+# nanoseconds come last
+LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY := \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/fakeram_256x64.lib
+export LIBERTY
+
+# synthesis: file list, SDC, output folder
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# equivalence of a netlist with the RTL: netlist, stages, work folder, file list
+PROVE_EQUAL = tools/eqcheck/run.sh
+
+# one bench run: file list, then plusargs
+SIMULATE = $(POPPY) sim --top tb --seed 1 -f
+
+# lint of the RTL: file list
+LINT = $(GATESYN) lint --rules chip --top tse --ours tb/ICGx1_ASAP7_75t_L.sv --ours tb/fakeram_256x64.sv -f
+
+# place and route
+PNR = $(LAYPNR)
+export PNR
