@@ -346,6 +346,13 @@ port when due (one cycle in 4S) and the intake holds ``res_ready`` low in
 that cycle. The transposer collects four rows and writes each column's word
 to the three plane macros in parallel.
 
+The last row of a CU is issued in two sweeps, so that the last group of
+plane words can be written while the row is still being accumulated: first
+the slots ahead of the first plane-C slot over every x, then the plane-C
+slots, reading the row's N/4 words a second time. Each column word is
+written as soon as its last value is in, and only the right half of plane C
+follows the last product.
+
 Column engine
 -------------
 
