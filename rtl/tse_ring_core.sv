@@ -86,7 +86,7 @@ module tse_ring_core
     .gated_clk(hold_clk)
   );
 
-  // the counters still hold their old values at the first edge of the reset
+  // zero in reset, since the counters keep their old values up to its first edge
   always_ff @(posedge hold_clk) begin
     hold <= rst ? 32'd0 : {error_count, decision_count};
   end
