@@ -438,9 +438,12 @@ module tb;
       if (dec_valid !== held_dec_valid) fail("dec_valid changed between edges, after an input changed");
       if (dec_data !== held_dec_data) fail("dec_data changed between edges, after an input changed");
     end
-    if (reset_past1 !== 1'b1 || reset_past2 !== 1'b1) begin
-      if (res_ready !== 1'b0) fail("res_ready is not low in reset or in the cycle after it");
-      if (dec_valid !== 1'b0) fail("dec_valid is not low in reset or in the cycle after it");
+    if (reset_past1 !== 1'b1) begin
+      if (res_ready !== 1'b0) fail("res_ready is not low after an edge that samples rst_n low");
+      if (dec_valid !== 1'b0) fail("dec_valid is not low after an edge that samples rst_n low");
+    end else if (reset_past2 !== 1'b1) begin
+      if (res_ready !== 1'b0) fail("res_ready is not low in the first cycle after rst_n rises");
+      if (dec_valid !== 1'b0) fail("dec_valid is not low in the first cycle after rst_n rises");
     end
     if ($isunknown(res_ready)) fail("res_ready is unknown");
     if ($isunknown(dec_valid)) fail("dec_valid is unknown");
