@@ -169,8 +169,9 @@ module tse_intake #(
   assign receiving_next = admit || (receiving && !last_beat);
   assign ready_next = receiving_next ? !(read_next && read_next_buf == write_buf_next) : !pending_next;
 
+  // low from the first edge that samples the reset until one edge after the core leaves it
   always_ff @(posedge clk) begin
-    res_ready <= rst_n_port && ready_next;
+    res_ready <= rst_n_port && !rst && ready_next;
   end
 
   // the first CU goes to buffer 0
