@@ -307,8 +307,10 @@ Schedule and throughput
 =======================
 
 ``LANES`` is the number of multiply-accumulate lanes in each engine, a
-multiple of four from 12 to 20. It is 16 in this design. The figures below
-are at 16 lanes.
+multiple of four from 12 to 20. It is 12 in this design: the first synthesis
+gave 59,571 cells at 16 lanes and 54,065 at 12, the nearer to the planned
+52,000, and the schedule meets the scaled bound at 12 (see Resulting
+figures). The figures below are at 12 lanes unless a table says otherwise.
 
 Row engine
 ----------
@@ -320,23 +322,31 @@ slot, and each residual is held for S cycles while the lanes accumulate it
 into slot 0, 1 and so on. C's accumulators are emptied after x = H-1 and
 reused for the right half-row.
 
-.. list-table:: Row pass at 16 lanes
+.. list-table:: Row pass
    :header-rows: 1
 
    * - N
      - Outputs a residual
-     - S
-     - Cycles
+     - S at 12 lanes
+     - Cycles at 12 lanes
+     - S at 16 lanes
+     - Cycles at 16 lanes
    * - 8
      - 20
      - 2
      - 128
+     - 2
+     - 128
    * - 16
      - 40
+     - 4
+     - 1024
      - 3
      - 768
    * - 32
      - 48
+     - 4
+     - 4096
      - 3
      - 3072
 
@@ -364,7 +374,7 @@ in the order 5, 6, 7, 8, 3, 4, 1, 2, 0, and within a position columns and
 tasks run in increasing order. The full block comes last, and its top-left
 block is among its first outputs, so the secondary transform adds no tail.
 
-.. list-table:: Column pass at 16 lanes (cycles)
+.. list-table:: Column pass in lane-cycles
    :header-rows: 1
 
    * - N
@@ -373,32 +383,38 @@ block is among its first outputs, so the secondary transform adds no tail.
      - Halves 1, 2
      - Full
      - Total
-     - Bound
+     - Cycles at 12 lanes
+     - Bound at 12 lanes
    * - 8
-     - 16
-     - 16
-     - 32
-     - 32
-     - 96
+     - 256
+     - 256
+     - 512
+     - 512
+     - 1,536
+     - 128
      - none
    * - 16
-     - 128
-     - 128
-     - 256
-     - 256
-     - 768
-     - 800
+     - 2,048
+     - 2,048
+     - 4,096
+     - 4,096
+     - 12,288
+     - 1,024
+     - 1,066
    * - 32
-     - 1024
-     - 1024
-     - 2048
-     - 2048
-     - 6144
-     - 6400
+     - 16,384
+     - 16,384
+     - 32,768
+     - 32,768
+     - 98,304
+     - 8,192
+     - 8,533
 
-The 16x16 column pass is 12,288 lane-cycles. The bound of the requirements,
-800 cycles at 16 lanes, scales as 12,800/LANES for a 16x16 CU and eight
-times that for a 32x32 CU.
+The bound of the requirements, 800 cycles for a 16x16 CU at 16 lanes, scales
+as 12,800/LANES for a 16x16 CU and eight times that for a 32x32 CU. At 12
+lanes the three groups do not line up with the columns' four or eight tasks,
+so tasks carry over from one column to the next and from one position to the
+next, and the pass is within a few cycles of its lane-cycle figure.
 
 Secondary, quantization and decision
 -------------------------------------
@@ -441,37 +457,38 @@ slows the engines without loss.
 Resulting figures
 -----------------
 
-.. list-table:: Figures at 16 lanes without back-pressure
+.. list-table:: Figures at 12 lanes without back-pressure
    :header-rows: 1
 
    * - Stream
      - Interval (cycles)
      - Bound
-     - Latency from the last beat
+     - Latency from the last beat (cycles)
      - Limit
    * - 8x8 back to back
-     - about 580, set by the secondary transform
+     - 609, set by the secondary transform
      - none
-     - about 800
+     - 740
      - none
    * - 16x16 back to back
-     - about 780, set by the row engine
-     - 800
-     - about 1,550
-     - 1,640
+     - 1,049, set by the admission rule
+     - 1,066
+     - 2,034
+     - 2,173
    * - 32x32 back to back
-     - about 6,170, set by the column engine
-     - 6,400
-     - about 9,000
-     - 12,840
+     - 8,217, set by the column engine
+     - 8,533
+     - 12,089
+     - 17,106
    * - mixed
-     - as the rule gives, measured by the workload
+     - 3,273 on average for the workload's stream
      - none
      - within each size's limit
      - as above
 
-The latency limit is twice the bound plus 40 cycles. The testbench prints
-the measured figures, and runs/ records them with the run that made them.
+The latency limit is twice the bound plus 40 cycles. The intervals and
+latencies are the testbench's figures (runs ``workload`` and ``latency``);
+runs/ records them with the commit that made them.
 
 Memories
 ========

@@ -2,7 +2,7 @@ package tse_pkg;
 
   // lane count of each engine, a multiple of four from 12 to 20; the top's
   // parameter LANES defaults to it and is passed down
-  localparam int LANES = 16;
+  localparam int LANES = 12;
 
   // size codes
   localparam logic [1:0] SIZE8 = 2'd0;
@@ -37,7 +37,7 @@ package tse_pkg;
 
   // admission counters: pipeline fill allowed to each engine
   localparam int C_ROW = 16;
-  localparam int C_COL = 16;
+  localparam int C_COL = 24;
   localparam int C_SEC = 32;
   localparam int SEC_PASS = 576;
 
