@@ -40,11 +40,8 @@ module tb;
   } case_t;
 
   typedef struct {
-    int case_id;
-    int cu;
     int first;
     int length;
-    int size;
     logic [41:0] settings;
     bit has_settings;
   } unit_t;
@@ -68,7 +65,6 @@ module tb;
     int cu;
     int segment;
     int size;
-    longint header_cycle;
     longint last_cycle;
   } pending_t;
 
@@ -211,7 +207,6 @@ module tb;
   int feed_units[$];
   int feed_next = 0;
   bit feed_enable = 1'b0;
-  int feed_segment = 0;
 
   logic [73:0] chain_model = CHAIN_DEFAULT;
   logic [73:0] chain_known = '0;
@@ -347,11 +342,8 @@ module tb;
           beat.expected = decision_slots[entry.decisions];
           entry.decisions++;
           left = (8 << beat.data[1:0]) * (8 << beat.data[1:0]) / 4;
-          unit.case_id = id;
-          unit.cu = cu;
           unit.first = beats.size();
           unit.length = left + 1;
-          unit.size = int'(beat.data[1:0]);
           unit.settings = settings;
           unit.has_settings = 1'b0;
           open_unit = units.size();
@@ -476,7 +468,6 @@ module tb;
       entry.cu = beat.cu;
       entry.segment = item.segment;
       entry.size = int'(beat.data[1:0]);
-      entry.header_cycle = cycle;
       entry.last_cycle = -1;
       pending.push_back(entry);
       header_event = cycle;
@@ -576,9 +567,9 @@ module tb;
 
   function automatic logic next_ready();
     if (ready_run == 0) begin
-      if (stall_cycles > 0 && ready_below(2000) == 0) begin
+      if (stall_cycles > 0 && offer_open && ready_below(6) == 0) begin
         ready_level = 1'b0;
-        ready_run = 1 + ready_below(stall_cycles);
+        ready_run = stall_cycles / 2 + ready_below(stall_cycles / 2 + 1);
       end else begin
         ready_level = ready_below(100) < ready_percent;
         ready_run = 1 + ready_below(4);
@@ -646,7 +637,7 @@ module tb;
     forever begin
       clk_step();
       if (feed_enable && feed_units.size() > 0 && play.size() < 8) begin
-        append_unit(feed_units[feed_next], feed_segment, 1'b0, '0, '0, 1'b0);
+        append_unit(feed_units[feed_next], 0, 1'b0, '0, '0, 1'b0);
         feed_next = (feed_next + 1) % feed_units.size();
       end
     end
@@ -1130,7 +1121,7 @@ module tb;
       "backpressure": begin
         if (!$value$plusargs("valid_percent=%d", valid_percent)) valid_percent = 70;
         if (!$value$plusargs("ready_percent=%d", ready_percent)) ready_percent = 50;
-        if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 2000;
+        if (!$value$plusargs("stall_cycles=%d", stall_cycles)) stall_cycles = 6000;
         if (!$value$plusargs("cases=%s", text)) text = "mixed";
         split_names(text);
         test_cases();
