@@ -1,0 +1,89 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+FILE_LIST := rtl/files.f
+RTL_FILES := $(shell sed -e 's@\(#\|//\).*@@' $(FILE_LIST) 2>/dev/null)
+SDC_FILES := $(wildcard constraints/*.sdc constraints/*/*.sdc)
+SYNTH_DIR := build/synth
+CI_DIR := build/ci
+
+LAYOUT_VIEWER ?= openroad
+SIGNOFF := signoff run signoff/tse.toml -j 4
+
+include tools/tools.mk
+include flow/layout.mk
+
+.PHONY: all synth equiv bench lint signoff-early signoff-synth ci clean FORCE
+
+all: synth
+
+# a stamp holds the hashes of its inputs and is rewritten only when they change,
+# so a stage reruns on new content and never on a new date alone
+define refresh_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(call refresh_stamp,$(GATESYN) --version)
+
+$(SYNTH_DIR)/tse.v: $(SYNTH_DIR)/inputs.sha
+	$(SYNTHESIZE) $(FILE_LIST) constraints/func.sdc $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@head -3 $(SYNTH_DIR)/cells.txt
+
+synth: $(SYNTH_DIR)/tse.v
+
+# equivalence of the placed netlist, or of another one given, with the RTL
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+
+$(CI_DIR)/equiv.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/tse.v $(FILE_LIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/strip_ports.py FORCE
+	$(call refresh_stamp,$(EQCHECK) --version)
+
+$(CI_DIR)/equiv.pass: $(CI_DIR)/equiv.sha
+	rm -f $@
+	$(PROVE_EQUAL) $(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(CI_DIR)/equiv $(FILE_LIST) > $(CI_DIR)/equiv.log 2>&1 || { tail -20 $(CI_DIR)/equiv.log; exit 1; }
+	@tail -1 $(CI_DIR)/equiv.log
+	cp $< $@
+
+equiv: $(CI_DIR)/equiv.pass
+
+# bench, each run of design.json as the sign-off runs it
+$(CI_DIR)/bench/files.f: design.json FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+
+bench: $(CI_DIR)/bench/files.f
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(CI_DIR)/bench/runs.txt
+	@while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  $(SIMULATE) $< $$run +period_ns=0.889 > $(CI_DIR)/bench/$$name.log 2>&1; \
+	  status=$$?; \
+	  last=$$(tail -1 $(CI_DIR)/bench/$$name.log); \
+	  echo "$$name: $$last"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || exit 1; \
+	done < $(CI_DIR)/bench/runs.txt
+
+lint:
+	$(LINT) $(FILE_LIST)
+
+# constraints and taps before routing
+signoff-early: $(PLACED_DEF)
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
+
+signoff-synth: $(SYNTH_DIR)/tse.v
+	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
+
+# what CI runs
+ci:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) signoff-early
+	$(MAKE) layout-check
+
+clean: layout-clean
+	rm -rf $(SYNTH_DIR) $(CI_DIR) build/signoff-ci build/signoff-early build/signoff-synth build/signoff-design
+
+FORCE:

@@ -1,0 +1,45 @@
+include = "signoff/tse.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tse.v"
+def = "build/flow/6_detail_place.def"
+gds = "build/flow/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan and are stitched after global placement, so the synthesized netlist has scan ports that drive nothing and outputs tied low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.upd_req*", "u_ring.cap_req*"]
+reason = "the ring's update and capture requests are levels on ring_clk that the core samples only through its two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_core.upd_ack*", "u_ring_core.cap_ack*"]
+reason = "the core's acknowledges are levels on clk that the ring samples only through its two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow*"]
+reason = "the shadow is still while its update request is high, and the core loads its active configuration from it only through the clock gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.hold*"]
+reason = "the hold register is still while its capture acknowledge is high, and the ring loads the chain's status part from it only when the synchronized acknowledge rises"
