@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $thread_count
 file mkdir $flow_dir
+if {![info exists stage_start]} {
+  set stage_start [clock milliseconds]
+}
 
 proc fail {message} {
   puts "ERROR: $message"
@@ -40,6 +43,7 @@ proc save_stage {name {def 0}} {
   if {$def} {
     write_def [file join $::flow_dir $name.def]
   }
+  puts [format "runtime: %s %.1f s" $name [expr {([clock milliseconds] - $::stage_start) / 1000.0}]]
 }
 
 proc um {dbu} {
@@ -84,6 +88,8 @@ proc report_timing_summary {} {
   report_tns
   report_wns
   report_worst_slack -max
+  puts [format "timing: worst setup slack %.1f ps, total negative slack %.1f ps at the slow corner" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
 proc find_macro {name} {

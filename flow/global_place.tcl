@@ -1,6 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 open_stage 4_slots
+if {$sdc_unmatched > 0} {
+  fail "$sdc_unmatched SDC names match nothing"
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_dont_use $dont_use_cells
@@ -260,9 +263,6 @@ foreach gap {{unconstrained endpoint} {missing set_input_delay} {missing set_out
   if {[string first $gap $setup_report] >= 0} {
     fail "check_setup: $gap"
   }
-}
-if {$sdc_unmatched > 0} {
-  fail "$sdc_unmatched SDC names match nothing"
 }
 
 save_stage 5_global_place 1

@@ -87,7 +87,7 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set scan_chains {clk 8 ring_clk 1}
 set scan_band_height 5.4
 set scan_out_buffer BUFx2_ASAP7_75t_L
-set sync_first_stage {(^|\.)stage1($|[$\[_])}
+set sync_first_stage {(^|\.)stage1($|[$\[])}
 
 # lane slots: row lanes run north to south in the arm, column lanes west to
 # east under the planes; the bands in um stay free for the logic around them
