@@ -1,0 +1,204 @@
+=========
+Floorplan
+=========
+
+The block is an L inside a square die of side W, with the notch at the
+northeast corner. The flow in ``flow/`` builds it in six stages, each saving a
+database in ``build/flow/``, and ``flow/settings.tcl`` holds every number below
+that is not derived from the netlist. The figures are those of the netlist of
+54,145 cells synthesized at 12 lanes.
+
+Outline
+=======
+
+The floorplan script sums the areas of the netlist's cells and sizes the L for
+54% utilization:
+
+``W = sqrt((cells + scan + hold + macros) / (0.54 * 0.82))``
+
+The scan term is the area that the scan flops add once they replace the plain
+flops, and the hold term allows 1,500 buffers of BUFx2 size on the 592 macro
+inputs. W is then rounded up to a multiple of 5.4 um, the least step that puts
+every edge on the 0.054 um site grid and the 0.27 um row grid while the notch
+stays at exactly 0.4 W by 0.45 W.
+
+.. list-table:: Outline of the synthesized netlist
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells
+     - 8,990.7 um2
+   * - Scan increase, 15,763 flops at 0.0729 um2 each
+     - 1,149.1 um2
+   * - Hold allowance, 1,500 cells at 0.0729 um2 each
+     - 109.4 um2
+   * - Macros, 8 at 16.72 x 42.0 um
+     - 5,617.9 um2
+   * - W before rounding
+     - 189.297 um
+   * - Die
+     - 194.4 x 194.4 um
+   * - Notch
+     - 77.76 x 87.48 um, from (116.64, 106.92) to the die's corner
+   * - L core
+     - 30,988.9 um2
+   * - Utilization at the floorplan
+     - 51.2%
+   * - Utilization after detailed placement
+     - 52.3%
+
+The rounding costs 2.8 points of utilization against the 54% target. The core
+is the die. No row, cell, wire, grid shape or pin lies in the notch: its rows
+are cut away, a hard placement blockage and routing obstructions on every
+layer cover it, and the row just below it goes as well, because that row's
+rail would reach 9 nm into it.
+
+Macros
+======
+
+The macros stand on the M4 pitch in y, so that their pins meet the tracks,
+with a halo of 1 um in which the rows are cut. Both residual buffers sit in
+the northwest corner with their pins facing east. The six plane macros form
+one row of 125.3 um whose top is at the notch's south edge, in three pairs
+whose pins face a shared channel of 7 um; the pairs stand 2 um apart.
+
+.. list-table:: Macro placement
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Pins face
+   * - ``u_res_buf0``
+     - MY
+     - 0.000, 152.400
+     - east
+   * - ``u_res_buf1``
+     - MY
+     - 22.734, 152.400
+     - east
+   * - ``u_plane_a0``
+     - MY
+     - 7.776, 64.896
+     - east, channel with b0
+   * - ``u_plane_b0``
+     - R0
+     - 31.482, 64.896
+     - west, channel with a0
+   * - ``u_plane_c0``
+     - MY
+     - 50.220, 64.896
+     - east, channel with a1
+   * - ``u_plane_a1``
+     - R0
+     - 73.926, 64.896
+     - west, channel with c0
+   * - ``u_plane_b1``
+     - MY
+     - 92.664, 64.896
+     - east, channel with c1
+   * - ``u_plane_c1``
+     - R0
+     - 116.370, 64.896
+     - west, channel with b1
+
+Pins
+====
+
+Each group of ports is spread evenly over its span, on the tracks of its
+layer. On the south edge the tracks under the M5 straps are skipped, so that
+no pin touches the grid.
+
+.. list-table:: Pin groups
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``res_*``
+     - west
+     - M4
+     - 108.86 to 143.86
+   * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_capture``, ``ring_so``
+     - south, west half
+     - M5
+     - 19.44 to 69.98
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
+     - south, middle
+     - M5
+     - 77.76 to 104.98
+   * - ``dec_*``
+     - south, east half
+     - M5
+     - 112.75 to 186.62
+
+Taps and power grid
+===================
+
+Tap cells stand in a checkerboard laid out for a distance of 25 um, with one
+at each end of every row piece, so that no site lies more than 24.95 um from a
+tap in its own row, within the kit's 30 um.
+
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails along the row edges, VDD and VSS in turn
+     - 0.018
+     - 0.27
+   * - M5
+     - straps, also across the macros' M4 supply pins at a 2.16 um pitch
+     - 0.12
+     - 4.32
+   * - M6
+     - straps
+     - 0.288
+     - 4.32
+   * - M8
+     - straps, joined to M5 through stacked vias with a cut pitch of 0.078 um
+     - 1.2
+     - 10.8
+   * - M9
+     - straps, the block's supply pins, joined to M8 with a cut pitch of 0.114 um
+     - 1.2
+     - 10.8
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
+supplies.
+
+Lane slots
+==========
+
+The product, accumulator and result registers of each lane stand at fixed
+slots before global placement, bit b of every register of a lane at the same
+position along the lane. The row lanes are 12 columns running north to south
+in the arm, from x = 42.5 to 114.6 um and y = 114.9 to 188.4 um. The column
+lanes are 12 strips running west to east under the planes, from x = 9.8 to
+131.1 um and y = 10.0 to 57.9 um. The slots of 2,256 registers are in
+``build/flow/slots.tsv``, and after detailed placement each register was
+0.000 um from its slot.
+
+Scan
+====
+
+Every flop is swapped for the scan flop of the same drive after the floorplan,
+and the chains are stitched by location after global placement along a
+serpentine of 5.4 um bands: eight chains of 1,955 or 1,956 flops on ``clk``
+and one of 122 on ``ring_clk``. No chain ends on a synchronizer's first stage.
+The order is in ``build/flow/scan_chains.tsv``.
+
+Check
+=====
+
+``scripts/check_floorplan.tcl`` reads the placed DEF with the flow's settings
+and checks the outline, utilization, the empty notch, the pins' sides and
+layers, the macro orientations, the nine chains and the routing layers. On
+``build/flow/6_detail_place.def`` all twelve checks passed. It was seen to fail,
+with exit code 1, on a copy in which ``u_plane_b0`` was turned to R180 and on
+one in which a flop was moved into the notch.
