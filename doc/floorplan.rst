@@ -161,16 +161,24 @@ tap in its own row, within the kit's 30 um.
      - 0.288
      - 4.32
    * - M8
-     - straps, joined to M5 through stacked vias with a cut pitch of 0.078 um
+     - straps in the gaps between M6 straps, joined to M5 through stacked vias
+       with a cut pitch of 0.078 um
      - 1.2
-     - 10.8
+     - 8.64
    * - M9
      - straps, the block's supply pins, joined to M8 with a cut pitch of 0.114 um
      - 1.2
      - 10.8
 
 Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only the
-supplies.
+supplies. The M8 straps lie between the M6 straps because a stacked via from
+M5 to M8 is dropped wherever its M6 pad would meet an M6 strap of the other
+net. With M8 at the pitch of M9, only 263 of the stacks of each net were built
+and the static drop averaged 8.8 mV; in the gaps there are 955, and the
+average fell to 2.1 mV (a flat input activity of 0.1 at the slow corner, 143 mW
+in all). The worst drop in that estimate is 48 mV, or 7.7%, at a few cells
+whose estimated power is far above their neighbours'; sign-off judges the drop
+with the workload's activity instead.
 
 Lane slots
 ==========

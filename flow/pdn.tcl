@@ -34,6 +34,7 @@ dict for {layer strap} $macro_straps {
 }
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 
 pdngen
 

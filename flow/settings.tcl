@@ -68,12 +68,13 @@ set pin_groups {
 }
 set strap_clearance 0.05
 
-# power grid
+# power grid; the M8 straps lie in the gaps between M6 straps, since a
+# stacked via from M5 to M8 is dropped where its M6 pad meets the other net
 set rail_width 0.018
 set straps {
   M5 {width 0.12 spacing 0.192 pitch 4.32 offset 1.08}
   M6 {width 0.288 spacing 0.224 pitch 4.32 offset 1.08}
-  M8 {width 1.2 spacing 1.6 pitch 10.8 offset 2.0}
+  M8 {width 1.2 spacing 3.12 pitch 8.64 offset 3.496}
   M9 {width 1.2 spacing 1.6 pitch 10.8 offset 2.0}
 }
 set macro_straps {
