@@ -73,9 +73,9 @@ proc serpentine {members} {
   foreach member $members {
     lassign $member inst x y
     set row [expr {$y / $band}]
-    lappend keyed [list [expr {$row * 100000000 + ($row % 2 == 0 ? $x : 50000000 - $x)}] $inst]
+    lappend keyed [list $row [expr {$row % 2 == 0 ? $x : -$x}] $inst]
   }
-  return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 set chains {}
@@ -243,15 +243,17 @@ check_power_grid -net VSS
 
 # routing estimate
 set congestion_file [file join $flow_dir reports 5_congestion.rpt]
-utl::teeStringBegin
+file delete $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
-set route_log [utl::teeStringEnd]
 set congested 0
+set overflow 0
 if {[file exists $congestion_file]} {
-  set congested [regexp -all {violation type} [read [open $congestion_file]]]
+  foreach {- excess} [regexp -all -inline {congestion:(\d+)} [read [open $congestion_file]]] {
+    incr congested
+    incr overflow $excess
+  }
 }
-set overflow [lsearch -all -inline -regexp [split $route_log \n] {GRT-(9010|0115|0119|0118)}]
-puts "routing: $congested congested gcells[expr {[llength $overflow] ? ", [join $overflow {, }]" : ", no overflow reported"}]"
+puts "routing: overflow of $overflow tracks over $congested gcell edges"
 estimate_parasitics -global_routing
 
 # timing at the slow corner
