@@ -108,7 +108,9 @@ Pins
 
 Each group of ports is spread evenly over its span, on the tracks of its
 layer. On the south edge the tracks under the M5 straps are skipped, so that
-no pin touches the grid.
+no pin touches the grid. Every port but the two clocks drives or is driven by
+a buffer of its own, placed next to its pin before global placement; the
+scan ports get theirs when the chains are stitched.
 
 .. list-table:: Pin groups
    :header-rows: 1

@@ -92,6 +92,16 @@ proc report_timing_summary {} {
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
 }
 
+proc clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend ports [get_full_name $source]
+    }
+  }
+  return [lsort -unique $ports]
+}
+
 proc find_macro {name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

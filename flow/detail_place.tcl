@@ -41,6 +41,24 @@ if {$slvt_share > $slvt_limit} {
 
 source [file join [file dirname [info script]] slot_report.tcl]
 
+# a buffer alone at each port but the clocks
+set clock_ports [clock_ports]
+set bare {}
+foreach bterm [$block getBTerms] {
+  set name [plain_name $bterm]
+  if {[$bterm getSigType] in {POWER GROUND} || $name in $clock_ports} {
+    continue
+  }
+  set cells [lmap iterm [[$bterm getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $cells] != 1 || ![string match BUF* [lindex $cells 0]]} {
+    lappend bare $name
+  }
+}
+if {[llength $bare] > 0} {
+  fail "[llength $bare] ports without a buffer of their own: [lrange $bare 0 9]"
+}
+puts "ports: each of [expr {[llength [$block getBTerms]] - 2 - [llength $clock_ports]}] ports but the clocks has a buffer of its own"
+
 set loose 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {

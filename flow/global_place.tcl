@@ -13,6 +13,23 @@ foreach {layer adjustment} $layer_adjustments {
 }
 file mkdir [file join $flow_dir reports]
 
+# a buffer at each port but the clocks; the scan ports get theirs with the chains
+set clock_ports [clock_ports]
+buffer_ports -buffer_cell $port_buffer_cell
+foreach bterm [$block getBTerms] {
+  set name [plain_name $bterm]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || [string match scan_in* $name] \
+      || $net eq "NULL" || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name ${name}_buffer -net_name ${name}_buffered
+}
+
 set options [list -density $place_density]
 if {$place_timing_driven} {
   lappend options -timing_driven
@@ -100,10 +117,19 @@ dict for {port count} $scan_chains {
   }
 }
 
-# stitch: scan_in to the first SI, QN to the next SI, the last QN through a buffer to scan_out
+# stitch: scan_in through a buffer to the first SI, QN to the next SI, the
+# last QN through a buffer to scan_out
+proc port_buffer {name bterm} {
+  set master [[ord::get_db] findMaster $::port_buffer_cell]
+  set buffer [odb::dbInst_create [ord::get_db_block] $master $name]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {max(0, [$pin_box xMin] - [$master getWidth])}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 set tie_net [$block findNet scan_tie_low]
 $tie_net setDoNotTouch 0
-set buffer_master [$db findMaster $scan_out_buffer]
 set table [open [file join $flow_dir scan_chains.tsv] w]
 puts $table "chain\tclock\tposition\tinstance"
 set index 0
@@ -114,7 +140,10 @@ foreach entry $chains {
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
     fail "no scan ports for chain $index"
   }
-  set previous [$scan_in getNet]
+  set buffer [port_buffer "scan_in_buffer_$index" $scan_in]
+  [$buffer findITerm A] connect [$scan_in getNet]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$buffer findITerm Y] connect $previous
   set position 0
   foreach inst $chain {
     set keep [$inst isDoNotTouch]
@@ -147,12 +176,9 @@ foreach entry $chains {
       }
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set buffer [port_buffer "scan_out_buffer_$index" $scan_out]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $out_net
-  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-  $buffer setLocation [expr {max(0, [$pin_box xMin] - [$buffer_master getWidth])}] [[$block getDieArea] yMin]
-  $buffer setPlacementStatus PLACED
   puts [format "scan: chain %d on %s, %d flops, %s to %s" $index $port [llength $chain] \
     [plain_name [lindex $chain 0]] [plain_name [lindex $chain end]]]
   incr index

@@ -16,7 +16,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 define run_layout
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan|slots|placement|routing|cells|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E '^(floorplan|scan|slots|placement|routing|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
 .PHONY: floorplan pdn scan slots global-place place layout-picture layout-check layout-clean

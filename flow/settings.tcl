@@ -87,7 +87,6 @@ set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # scan
 set scan_chains {clk 8 ring_clk 1}
 set scan_band_height 5.4
-set scan_out_buffer BUFx2_ASAP7_75t_L
 set sync_first_stage {(^|\.)stage1($|[$\[])}
 
 # lane slots: row lanes run north to south in the arm, column lanes west to
@@ -103,6 +102,7 @@ set slot_tolerance 1.0
 # global placement and the routing estimate, with more room kept on the
 # layers that the cell pins crowd
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set port_buffer_cell BUFx2_ASAP7_75t_L
 set place_density 0.60
 set place_timing_driven 1
 set place_routability_driven 0
