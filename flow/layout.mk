@@ -21,23 +21,38 @@ endef
 
 .PHONY: floorplan pdn scan slots global-place place layout-picture layout-check layout-clean
 
-$(FLOW_DIR)/1_floorplan.odb: $(LAYOUT_NETLIST) $(LAYOUT_CONSTRAINTS) flow/floorplan.tcl $(LAYOUT_COMMON)
+# a stage runs again when the hashes in its stamp change: those of its
+# scripts, the settings, the constraints and the stamp of the stage before it
+STAMP_DIR := $(FLOW_DIR)/stamps
+LAYOUT_INPUTS := $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS)
+
+$(STAMP_DIR)/%.sha: FORCE
+	$(call refresh_stamp,$(PNR) -version)
+
+$(STAMP_DIR)/1_floorplan.sha: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_INPUTS)
+$(STAMP_DIR)/2_pdn.sha: flow/pdn.tcl $(STAMP_DIR)/1_floorplan.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/1_floorplan.odb
+$(STAMP_DIR)/3_scan.sha: flow/scan_swap.tcl $(STAMP_DIR)/2_pdn.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/2_pdn.odb
+$(STAMP_DIR)/4_slots.sha: flow/place_slots.tcl $(STAMP_DIR)/3_scan.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/3_scan.odb
+$(STAMP_DIR)/5_global_place.sha: flow/global_place.tcl $(STAMP_DIR)/4_slots.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/4_slots.odb
+$(STAMP_DIR)/6_detail_place.sha: flow/detail_place.tcl flow/slot_report.tcl $(STAMP_DIR)/5_global_place.sha $(LAYOUT_INPUTS) \
+    | $(FLOW_DIR)/5_global_place.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.sha
 	$(call run_layout,floorplan)
 
-$(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/1_floorplan.odb flow/pdn.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/2_pdn.odb: $(STAMP_DIR)/2_pdn.sha
 	$(call run_layout,pdn)
 
-$(FLOW_DIR)/3_scan.odb: $(FLOW_DIR)/2_pdn.odb flow/scan_swap.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/3_scan.odb: $(STAMP_DIR)/3_scan.sha
 	$(call run_layout,scan_swap)
 
-$(FLOW_DIR)/4_slots.odb $(FLOW_DIR)/slots.tsv &: $(FLOW_DIR)/3_scan.odb flow/place_slots.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/4_slots.odb $(FLOW_DIR)/slots.tsv &: $(STAMP_DIR)/4_slots.sha
 	$(call run_layout,place_slots)
 
-$(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/5_global_place.def &: $(FLOW_DIR)/4_slots.odb flow/global_place.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/5_global_place.def &: $(STAMP_DIR)/5_global_place.sha
 	$(call run_layout,global_place)
 
-$(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.def $(PLACED_NETLIST) &: $(FLOW_DIR)/5_global_place.odb \
-    $(FLOW_DIR)/slots.tsv flow/detail_place.tcl flow/slot_report.tcl $(LAYOUT_COMMON)
+$(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.def $(PLACED_NETLIST) &: $(STAMP_DIR)/6_detail_place.sha
 	$(call run_layout,detail_place)
 
 floorplan: $(FLOW_DIR)/1_floorplan.odb
