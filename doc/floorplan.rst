@@ -18,9 +18,10 @@ The floorplan script sums the areas of the netlist's cells and sizes the L for
 
 The scan term is the area that the scan flops add once they replace the plain
 flops, and the hold term allows 1,500 buffers of BUFx2 size on the 592 macro
-inputs. W is then rounded up to a multiple of 5.4 um, the least step that puts
-every edge on the 0.054 um site grid and the 0.27 um row grid while the notch
-stays at exactly 0.4 W by 0.45 W.
+inputs. W is then rounded up to the 0.27 um row grid, which is also a
+multiple of the 0.054 um site. Each notch edge is rounded on its own to the
+nearest point of its grid, the width to the site and the height to the row,
+so that the notch stays within one grid step of 0.4 W by 0.45 W.
 
 .. list-table:: Outline of the synthesized netlist
    :header-rows: 1
@@ -38,18 +39,19 @@ stays at exactly 0.4 W by 0.45 W.
    * - W before rounding
      - 189.297 um
    * - Die
-     - 194.4 x 194.4 um
+     - 189.54 x 189.54 um
    * - Notch
-     - 77.76 x 87.48 um, from (116.64, 106.92) to the die's corner
+     - 75.816 x 85.32 um (40.00% x 45.01%), from (113.724, 104.22) to the
+       die's corner
    * - L core
-     - 30,988.9 um2
+     - 29,456.8 um2
    * - Utilization at the floorplan
-     - 51.2%
+     - 53.87%
    * - Utilization after detailed placement
-     - 52.3%
+     - 55.1%
 
-The rounding costs 2.8 points of utilization against the 54% target. The core
-is the die. No row, cell, wire, grid shape or pin lies in the notch: its rows
+The rounding costs 0.13 points of utilization against the 54% target. The
+core is the die. No row, cell, wire, grid shape or pin lies in the notch: its rows
 are cut away, a hard placement blockage and routing obstructions on every
 layer cover it, and the row just below it goes as well, because that row's
 rail would reach 9 nm into it.
@@ -72,35 +74,35 @@ whose pins face a shared channel of 7 um; the pairs stand 2 um apart.
      - Pins face
    * - ``u_res_buf0``
      - MY
-     - 0.000, 152.400
+     - 0.000, 147.504
      - east
    * - ``u_res_buf1``
      - MY
-     - 22.734, 152.400
+     - 22.734, 147.504
      - east
    * - ``u_plane_a0``
      - MY
-     - 7.776, 64.896
+     - 7.560, 62.208
      - east, channel with b0
    * - ``u_plane_b0``
      - R0
-     - 31.482, 64.896
+     - 31.266, 62.208
      - west, channel with a0
    * - ``u_plane_c0``
      - MY
-     - 50.220, 64.896
+     - 50.004, 62.208
      - east, channel with a1
    * - ``u_plane_a1``
      - R0
-     - 73.926, 64.896
+     - 73.710, 62.208
      - west, channel with c0
    * - ``u_plane_b1``
      - MY
-     - 92.664, 64.896
+     - 92.448, 62.208
      - east, channel with c1
    * - ``u_plane_c1``
      - R0
-     - 116.370, 64.896
+     - 116.154, 62.208
      - west, channel with b1
 
 Pins
@@ -122,19 +124,19 @@ scan ports get theirs when the chains are stitched.
    * - ``res_*``
      - west
      - M4
-     - 108.86 to 143.86
+     - 106.14 to 140.26
    * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_capture``, ``ring_so``
      - south, west half
      - M5
-     - 19.44 to 69.98
+     - 18.95 to 68.23
    * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_*``
      - south, middle
      - M5
-     - 77.76 to 104.98
+     - 75.82 to 102.35
    * - ``dec_*``
      - south, east half
      - M5
-     - 112.75 to 186.62
+     - 109.93 to 181.96
 
 Taps and power grid
 ===================
@@ -178,7 +180,7 @@ M5 to M8 is dropped wherever its M6 pad would meet an M6 strap of the other
 net. With M8 at the pitch of M9, only 263 of the stacks of each net were built
 and the static drop averaged 8.8 mV; in the gaps there are 955, and the
 average fell to 2.1 mV (a flat input activity of 0.1 at the slow corner, 143 mW
-in all). The worst drop in that estimate is 48 mV, or 7.7%, at a few cells
+in all, measured on the earlier outline of 194.4 um). The worst drop in that estimate is 48 mV, or 7.7%, at a few cells
 whose estimated power is far above their neighbours'; sign-off judges the drop
 with the workload's activity instead.
 
@@ -188,9 +190,9 @@ Lane slots
 The product, accumulator and result registers of each lane stand at fixed
 slots before global placement, bit b of every register of a lane at the same
 position along the lane. The row lanes are 12 columns running north to south
-in the arm, from x = 42.5 to 114.6 um and y = 114.9 to 188.4 um. The column
-lanes are 12 strips running west to east under the planes, from x = 9.8 to
-131.1 um and y = 10.0 to 57.9 um. The slots of 2,256 registers are in
+in the arm, from x = 42.5 to 111.7 um and y = 112.2 to 183.5 um. The column
+lanes are 12 strips running west to east under the planes, from x = 9.6 to
+130.9 um and y = 10.0 to 55.2 um. The slots of 2,256 registers are in
 ``build/flow/slots.tsv``, and after detailed placement each register was
 0.000 um from its slot.
 
@@ -209,6 +211,10 @@ Check
 ``scripts/check_floorplan.tcl`` reads the placed DEF with the flow's settings
 and checks the outline, utilization, the empty notch, the pins' sides and
 layers, the macro orientations, the nine chains and the routing layers. On
-``build/flow/6_detail_place.def`` all twelve checks passed. It was seen to fail,
-with exit code 1, on a copy in which ``u_plane_b0`` was turned to R180 and on
-one in which a flop was moved into the notch.
+``build/flow/6_detail_place.def`` eleven of the twelve checks pass. The notch
+check fails, because the script still takes the notch as exactly 0.45 W
+(85.293 um), which is off the row grid, where the flow now rounds it to the
+nearest row (85.32 um). It passes once the script rounds each notch edge to
+its grid as the flow does. The script was seen to fail, with exit code 1, on
+a copy in which ``u_plane_b0`` was turned to R180 and on one in which a flop
+was moved into the notch.

@@ -66,13 +66,30 @@ proc master_area {name} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
+proc find_site {} {
+  foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $::site_name]
+    if {$site ne "NULL"} {
+      return $site
+    }
+  }
+  fail "no site $::site_name"
+}
+
+# notch width on the site grid and height on the row grid, each the nearest
+# to its share of the die
+proc notch_size {die_width} {
+  set site [find_site]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set notch_width [expr {round($die_width * $::notch_width_share / $site_width) * $site_width}]
+  set notch_height [expr {round($die_width * $::notch_height_share / $row_height) * $row_height}]
+  return [list $notch_width $notch_height]
+}
+
 proc notch_box {} {
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set width [expr {[$die xMax] - [$die xMin]}]
-  set height [expr {[$die yMax] - [$die yMin]}]
-  set notch_width [expr {round($width * $::notch_width_share)}]
-  set notch_height [expr {round($height * $::notch_height_share)}]
+  set die [[ord::get_db_block] getDieArea]
+  lassign [notch_size [expr {[$die xMax] - [$die xMin]}]] notch_width notch_height
   return [list [expr {[$die xMax] - $notch_width}] [expr {[$die yMax] - $notch_height}] [$die xMax] [$die yMax]]
 }
 

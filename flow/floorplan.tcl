@@ -39,34 +39,13 @@ set needed_area [expr {$cell_area + $scan_area + $hold_area + $macro_area}]
 set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
 set raw_width [expr {sqrt($needed_area / ($core_utilization * $l_share))}]
 
-# die width on the site and row grids, notch edges included
-set site {}
-foreach library [[ord::get_db] getLibs] {
-  set found [$library findSite $site_name]
-  if {$found ne "NULL"} {
-    set site $found
-    break
-  }
-}
-if {$site eq ""} {
-  fail "no site $site_name"
-}
+# die width on the row grid, which is also the site grid, and each notch edge
+# on its own grid
+set site [find_site]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
-set notch_width_percent [expr {round($notch_width_share * 100)}]
-set notch_height_percent [expr {round($notch_height_share * 100)}]
-set steps [expr {int(ceil([dbu $raw_width] / double($row_height)))}]
-while {1} {
-  set die_width [expr {$steps * $row_height}]
-  if {$die_width % $site_width == 0 \
-      && ($die_width * $notch_width_percent) % (100 * $site_width) == 0 \
-      && ($die_width * $notch_height_percent) % (100 * $row_height) == 0} {
-    break
-  }
-  incr steps
-}
-set notch_width [expr {$die_width * $notch_width_percent / 100}]
-set notch_height [expr {$die_width * $notch_height_percent / 100}]
+set die_width [expr {int(ceil([dbu $raw_width] / double($row_height))) * $row_height}]
+lassign [notch_size $die_width] notch_width notch_height
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_width - $notch_height}]
 set l_area [expr {[um $die_width] * [um $die_width] - [um $notch_width] * [um $notch_height]}]
@@ -75,8 +54,9 @@ set utilization [expr {$needed_area / $l_area}]
 puts [format "floorplan: standard cells %.1f um2, %d flops" $cell_area $flop_count]
 puts [format "floorplan: scan increase %.1f um2, hold allowance %.1f um2, macros %.1f um2" $scan_area $hold_area $macro_area]
 puts [format "floorplan: needed %.1f um2, W %.3f um unrounded" $needed_area $raw_width]
-puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f)" \
-  [um $die_width] [um $die_width] [um $notch_width] [um $notch_height] [um $notch_x] [um $notch_y]]
+puts [format "floorplan: die %.3f x %.3f um, notch %.3f x %.3f um at (%.3f, %.3f), %.2f%% x %.2f%%" \
+  [um $die_width] [um $die_width] [um $notch_width] [um $notch_height] [um $notch_x] [um $notch_y] \
+  [expr {100.0 * $notch_width / $die_width}] [expr {100.0 * $notch_height / $die_width}]]
 puts [format "floorplan: L core %.1f um2, utilization %.2f%%" $l_area [expr {100.0 * $utilization}]]
 
 set die_um [um $die_width]
