@@ -37,3 +37,6 @@ LINT = $(GATESYN) lint --rules chip --top tse --ours tb/ICGx1_ASAP7_75t_L.sv --o
 # place and route
 PNR = $(LAYPNR)
 export PNR
+
+# layout streaming: the cells' GDS merged into a DEF by a script of the flow
+STREAM_GDS = klayout -zz -r
