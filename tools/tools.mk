@@ -29,7 +29,7 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 PROVE_EQUAL = tools/eqcheck/run.sh
 
 # one bench run: file list, then plusargs
-SIMULATE = $(POPPY) sim --top tb --seed 1 -f
+SIMULATE = $(POPPY) sim --threads 4 --build-threads 4 --top tb --seed 1 -f
 
 # lint of the RTL: file list
 LINT = $(GATESYN) lint --rules chip --top tse --ours tb/ICGx1_ASAP7_75t_L.sv --ours tb/fakeram_256x64.sv -f
