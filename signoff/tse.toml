@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/synth/tse.v"
 def = "build/flow/6_detail_place.def"
-gds = "build/flow/final.gds"
+gds = "build/flow/tse.gds"
 
 [[macro]]
 name = "fakeram_256x64"
