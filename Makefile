@@ -38,8 +38,8 @@ synth: $(SYNTH_DIR)/tse.v
 # equivalence of the placed netlist, or of another one given, with the RTL
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
-$(CI_DIR)/equiv.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/tse.v $(FILE_LIST) $(RTL_FILES) tools/eqcheck/run.sh tools/eqcheck/strip_ports.py FORCE
-	$(call refresh_stamp,$(EQCHECK) --version)
+$(CI_DIR)/equiv.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/tse.v $(FILE_LIST) $(RTL_FILES) tools/tools.mk tools/eqcheck/run.sh tools/eqcheck/strip_ports.py FORCE
+	$(call refresh_stamp,$(GATESYN) --version; $(EQCHECK) --version)
 
 $(CI_DIR)/equiv.pass: $(CI_DIR)/equiv.sha
 	rm -f $@
