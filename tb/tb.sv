@@ -12,10 +12,21 @@ module tb;
   localparam int DRIVE_PS = 200;
   localparam int RING_COMMAND_WAIT = 10;
   localparam int CHAIN_BITS = 74;
+  localparam int CAPTURE_SHIFTS = RING_COMMAND_WAIT + 1 + CHAIN_BITS;
   localparam logic [41:0] SETTINGS_DEFAULT = {8'd43, 8'd43, 8'd43, 18'h3ffff};
   localparam logic [73:0] CHAIN_DEFAULT = {SETTINGS_DEFAULT, 32'h0};
   localparam real LATENCY16_LIMIT = 2.0 * 12800.0 / LANES + 40.0;
   localparam real LATENCY32_LIMIT = 2.0 * 102400.0 / LANES + 40.0;
+
+  // figures of the specification, which a run may meet or beat
+  localparam int FIGURE_LANES = 12;
+  localparam real CU16_CYCLES_FIGURE = 1049.0;
+  localparam real CU32_CYCLES_FIGURE = 8217.0;
+  localparam real CU8_CYCLES_FIGURE = 609.0;
+  localparam real MIXED_CYCLES_FIGURE = 3273.0;
+  localparam real CU8_LATENCY_FIGURE = 740.0;
+  localparam real CU16_LATENCY_FIGURE = 2034.0;
+  localparam real CU32_LATENCY_FIGURE = 12089.0;
 
   typedef struct {
     logic [3:0] kind;
@@ -803,6 +814,61 @@ module tb;
     $display("status: %0d decisions and %0d protocol errors since the last core reset", decisions_seen, errors_seen);
   endtask
 
+  // The interface defines a shift inside a capture handshake: the status part loads at a
+  // single edge, and that edge's shift is lost. Shift in every cycle from the command on.
+  task automatic check_capture_shift();
+    logic [73:0] start;
+    logic [73:0] chain;
+    logic [73:0] after;
+    logic [31:0] hold;
+    logic [CAPTURE_SHIFTS-1:0] shifted;
+    logic [CAPTURE_SHIFTS-1:0] read;
+    logic so;
+    int load_edge;
+
+    wait_idle();
+    clk_wait(8);
+    for (int i = 0; i < CHAIN_BITS; i++) start[i] = test_below(2) == 1;
+    ring_align();
+    ring_shift_in(start);
+    hold = {errors_seen[15:0], decisions_seen[15:0]};
+
+    ring_capture = 1'b1;
+    for (int i = 0; i < CAPTURE_SHIFTS; i++) begin
+      shifted[i] = test_below(2) == 1;
+      ring_shift = 1'b1;
+      ring_si = shifted[i];
+      ring_edge(so);
+      read[i] = so;
+      ring_capture = 1'b0;
+    end
+    ring_shift = 1'b0;
+
+    load_edge = -1;
+    for (int edge_index = 1; edge_index <= RING_COMMAND_WAIT && load_edge < 0; edge_index++) begin
+      chain = start;
+      for (int i = 0; i < CAPTURE_SHIFTS; i++) begin
+        if (chain[0] !== read[i]) break;
+        if (i == edge_index) chain[31:0] = hold;
+        else chain = {shifted[i], chain[73:1]};
+        if (i == CAPTURE_SHIFTS - 1) begin
+          load_edge = edge_index;
+          after = chain;
+        end
+      end
+    end
+    if (load_edge < 0) begin
+      fail($sformatf("a capture with a shift in every cycle read back %0h, which no single load of %08h explains",
+                     read, hold));
+      return;
+    end
+    $display("config: a capture with a shift in every cycle loaded the status part at edge %0d", load_edge);
+    chain_model = after;
+    chain_known = '1;
+    ring_wait(RING_COMMAND_WAIT);
+    ring_shift_in(chain_model);
+  endtask
+
   // figures
   function automatic string figure_text(input real value);
     if (value == $floor(value)) return $sformatf("%0d", longint'(value));
@@ -820,11 +886,26 @@ module tb;
     return real'(times[times.size() - 1] - times[first]) / real'(times.size() - 1 - first);
   endfunction
 
-  task automatic print_interval(input string name, input int segment, input bit skip_first);
+  // the specification rounds its figures to whole cycles
+  task automatic check_figure(input string name, input real value, input real figure);
+    if (LANES != FIGURE_LANES) begin
+      fail($sformatf("%s has no figure to meet at %0d lanes, since the specification gives its figures at %0d",
+                     name, LANES, FIGURE_LANES));
+    end else if (value >= figure + 0.5) begin
+      fail($sformatf("%s is %s cycles, above the specification's figure of %s", name, figure_text(value),
+                     figure_text(figure)));
+    end
+  endtask
+
+  task automatic print_interval(input string name, input int segment, input bit skip_first, input real figure);
     real value;
     value = steady_interval(segment, skip_first);
-    if (value < 0.0) fail($sformatf("too few decisions to measure %s", name));
-    else $display("FIGURE %s %s", name, figure_text(value));
+    if (value < 0.0) begin
+      fail($sformatf("too few decisions to measure %s", name));
+    end else begin
+      $display("FIGURE %s %s", name, figure_text(value));
+      check_figure(name, value, figure);
+    end
   endtask
 
   // tests
@@ -837,10 +918,10 @@ module tb;
     end
     wait_idle();
     $display("FIGURE lanes %0d", LANES);
-    print_interval("cu16_cycles", 0, 1'b1);
-    print_interval("cu32_cycles", 1, 1'b1);
-    print_interval("cu8_cycles", 2, 1'b1);
-    print_interval("mixed_cycles", 3, 1'b0);
+    print_interval("cu16_cycles", 0, 1'b1, CU16_CYCLES_FIGURE);
+    print_interval("cu32_cycles", 1, 1'b1, CU32_CYCLES_FIGURE);
+    print_interval("cu8_cycles", 2, 1'b1, CU8_CYCLES_FIGURE);
+    print_interval("mixed_cycles", 3, 1'b0, MIXED_CYCLES_FIGURE);
     check_status();
   endtask
 
@@ -872,6 +953,9 @@ module tb;
                        figure_text(limit)));
       end
     end
+    check_figure("cu8_latency", real'(worst[0]), CU8_LATENCY_FIGURE);
+    check_figure("cu16_latency", real'(worst[1]), CU16_LATENCY_FIGURE);
+    check_figure("cu32_latency", real'(worst[2]), CU32_LATENCY_FIGURE);
     check_status();
   endtask
 
@@ -1126,9 +1210,15 @@ module tb;
         split_names(text);
         test_cases();
       end
-      "protocol", "config", "reuse", "short": begin
+      "protocol", "reuse", "short": begin
         split_names(test_name);
         test_cases();
+      end
+      "config": begin
+        split_names(test_name);
+        test_cases();
+        check_capture_shift();
+        check_status();
       end
       "edges": begin
         split_names("qp_edges,extremes");
