@@ -26,7 +26,7 @@ Throughput and latency are the bench's figures on the RTL. Timing and drop wait 
 
 ## Tools
 
-The sign-off command is `signoff`, which runs the installed open tools: OpenROAD, OpenSTA, Verilator, Yosys and KLayout.
+The sign-off command is `signoff`, which runs the installed open tools OpenROAD, OpenSTA, Verilator, Yosys and KLayout.
 The flow itself needs GNU make, Python 3, and OpenROAD for the layout picture.
 The team's synthesis, layout, simulation and equivalence tools, with their versions and the steps they run, are described in [tools/README.rst](tools/README.rst).
 
