@@ -31,6 +31,10 @@ PROVE_EQUAL = tools/eqcheck/run.sh
 # one bench run: file list, then plusargs
 SIMULATE = $(POPPY) sim --threads 4 --build-threads 4 --top tb --seed 1 -f
 
+# one run of an own check's bench, from an unknown state, netlists without
+# their specify blocks: top, then file list and plusargs
+SIMULATE_CHECK = $(POPPY) sim -nospecify --threads 4 --build-threads 4 --seed 1 --top
+
 # lint of the RTL: file list
 LINT = $(GATESYN) lint --rules chip --top tse --ours tb/ICGx1_ASAP7_75t_L.sv --ours tb/fakeram_256x64.sv -f
 
