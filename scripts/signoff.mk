@@ -32,17 +32,17 @@ $(CHECK_DIR)/cells/%_SL.v: $(CELL_MODEL_DIR)/%.v
 	@mkdir -p $(@D)
 	sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
-# one bench run: log, top, files, plusargs, and the last line it must print
+# one bench run: log, top, files, plusargs, and the line that it prints
+# when it passes
 define check_bench
 	@mkdir -p $(dir $(1))
 	@printf '%s\n' $(3) > $(basename $(1)).f
 	@timeout $(CHECK_TIMEOUT) $(SIMULATE_CHECK) $(2) -f $(basename $(1)).f $(4) > $(1) 2>&1; status=$$?; \
 	  grep -E '^(chain|after|decision|at) ' $(1) | head -40; \
-	  last=$$(tail -1 $(1)); \
-	  if [ $$status -ne 0 ] || [ "$$last" != "$(5)" ]; then \
-	    grep -i -E 'error|fatal' $(1) | head -10; echo "FAIL: $(2) exits with $$status and ends on '$$last', log in $(1)"; exit 1; \
+	  if [ $$status -ne 0 ] || ! grep -qx '$(5)' $(1) || grep -q FAIL $(1); then \
+	    grep -i -E 'error|fatal' $(1) | head -10; echo "FAIL: $(2) exits with $$status without '$(5)', log in $(1)"; exit 1; \
 	  fi; \
-	  echo "$$last"
+	  echo "$(5)"
 endef
 
 define need_inputs
