@@ -31,8 +31,8 @@ Checks
        with the polarity of its inversions
      - a netlist copy with one flop's SI left open (the simulation saw X on
        chain 3), and a copy in which two flops of chain 3 took each other's
-       SI (800 of 4040 bits wrong, the chain 800 flops short); the trace
-       fails on both before the simulation
+       SI (800 of 4040 bits wrong, the chain 800 flops short). The trace
+       fails on both before the simulation runs.
    * - ``check-xprop``
      - the netlist and the RTL, the kit's cell models, the two models in
        ``tb/`` and ``tests/cases/short``
@@ -40,8 +40,8 @@ Checks
        ``ring_rst_n`` for 4 ``ring_clk`` edges, no ``res_ready``,
        ``dec_valid``, ``ring_so`` or macro ``ce_in`` and ``we_in`` is unknown
        at any edge after its reset, through the first CU of the short case,
-       whose decision must equal the expected one; all eight macros must be
-       watched
+       whose decision must equal the expected one. All eight macros must be
+       watched.
      - a netlist copy in which the reset input of the gate ahead of
        ``u_row.u_transposer.set_full[0]`` was tied off, which left the plane
        macros' ``ce_in`` unknown from the first edge after reset
@@ -53,9 +53,9 @@ Checks
    * - ``check-slvt-util``
      - the final database
      - SLVT cells are at most 25% of the standard cells, taps, fillers and
-       decaps left out; the utilization of those cells and the macros over
+       decaps left out. The utilization of those cells and the macros over
        the L (the die less the notch blockage) is printed against the 54%
-       target
+       target.
      - a database copy with 10,000 LVT cells swapped to SLVT (27.6%)
    * - ``check-handoff``
      - the GDS, the LEF, the Liberty of the SS, TT and FF corners, the
