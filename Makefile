@@ -12,6 +12,7 @@ SIGNOFF := signoff run signoff/tse.toml -j 4
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/signoff.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci clean FORCE
 
