@@ -11,31 +11,67 @@ proc fail {message} {
   exit 1
 }
 
-proc read_libraries {} {
-  foreach lib $::slow_libs {
+proc read_libraries {{corner SS}} {
+  foreach lib [dict get $::corner_libs $corner] {
     read_liberty $lib
   }
 }
 
+proc set_wire_values {} {
+  source [file join $::platform_dir setRC.tcl]
+  foreach {layer resistance} $::upper_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
+  set_wire_rc -clock -layer $::clock_wire_layer
+}
+
 # the count of SDC names that match nothing is kept for the stages that judge it
+proc count_unmatched {log} {
+  set ::sdc_unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $log]
+  puts "constraints: $::sdc_unmatched names match nothing"
+}
+
 proc read_constraints {} {
   utl::teeStringBegin
   foreach sdc $::sdc_files {
     read_sdc $sdc
   }
-  set log [utl::teeStringEnd]
-  set ::sdc_unmatched [regexp -all -line {^\[WARNING STA-\d+\] .* not found\.$} $log]
-  puts "constraints: $::sdc_unmatched names match nothing"
-  source [file join $::platform_dir setRC.tcl]
-  foreach {layer resistance} $::upper_layer_resistance {
-    set_layer_rc -layer $layer -resistance $resistance
-  }
+  count_unmatched [utl::teeStringEnd]
+  set_wire_values
 }
 
 proc open_stage {name} {
   read_libraries
   read_db [file join $::flow_dir $name.odb]
   read_constraints
+}
+
+# both corners in each mode: scenes ss and ff time the functional mode,
+# shift_ss and shift_ff the scan shift
+proc read_modes {} {
+  utl::teeStringBegin
+  foreach sdc $::sdc_files {
+    read_sdc -mode func $sdc
+  }
+  foreach sdc $::shift_sdc_files {
+    read_sdc -mode shift $sdc
+  }
+  count_unmatched [utl::teeStringEnd]
+}
+
+proc open_corners {name} {
+  define_corners {*}[dict keys $::timing_corners]
+  dict for {corner lib_corner} $::timing_corners {
+    foreach lib [dict get $::corner_libs $lib_corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db [file join $::flow_dir $name.odb]
+  read_modes
+  dict for {corner lib_corner} $::timing_corners {
+    define_scene shift_$corner -mode shift -liberty [dict get $::corner_libs $lib_corner]
+  }
+  set_wire_values
 }
 
 proc save_stage {name {def 0}} {

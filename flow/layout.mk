@@ -1,4 +1,4 @@
-# layout from the floorplan to detailed placement, one script and database a stage
+# layout from the floorplan to the routed block, one script and database a stage
 FLOW_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/tse.v
 LAYOUT_SDC ?= constraints/func.sdc
@@ -10,16 +10,17 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
 LAYOUT_CONSTRAINTS := $(or $(SDC_FILES),$(wildcard constraints/*.sdc constraints/*/*.sdc))
 PLACED_DEF := $(FLOW_DIR)/5_global_place.def
 PLACED_NETLIST := $(FLOW_DIR)/6_detail_place.v
+ROUTED_NETLIST := $(FLOW_DIR)/8_route.v
 LAYOUT_PICTURE ?= doc/layout.png
 
 # one stage: its script, with the log kept and its tail shown on a failure
 define run_layout
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan|slots|placement|routing|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan pdn scan slots global-place place layout-picture layout-check layout-clean
+.PHONY: floorplan pdn scan slots global-place place cts route layout-picture layout-check layout-clean
 
 # a stage runs again when the hashes in its stamp change: those of its
 # scripts, the settings, the constraints and the stamp of the stage before it
@@ -36,6 +37,11 @@ $(STAMP_DIR)/4_slots.sha: flow/place_slots.tcl $(STAMP_DIR)/3_scan.sha $(LAYOUT_
 $(STAMP_DIR)/5_global_place.sha: flow/global_place.tcl $(STAMP_DIR)/4_slots.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/4_slots.odb
 $(STAMP_DIR)/6_detail_place.sha: flow/detail_place.tcl flow/slot_report.tcl $(STAMP_DIR)/5_global_place.sha $(LAYOUT_INPUTS) \
     | $(FLOW_DIR)/5_global_place.odb
+
+$(STAMP_DIR)/7_cts.sha: flow/cts.tcl flow/stage_report.tcl $(STAMP_DIR)/6_detail_place.sha $(LAYOUT_INPUTS) \
+    | $(FLOW_DIR)/6_detail_place.odb
+$(STAMP_DIR)/8_route.sha: flow/route.tcl flow/stage_report.tcl flow/slot_report.tcl $(STAMP_DIR)/7_cts.sha $(LAYOUT_INPUTS) \
+    | $(FLOW_DIR)/7_cts.odb
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.sha
 	$(call run_layout,floorplan)
@@ -55,12 +61,20 @@ $(FLOW_DIR)/5_global_place.odb $(FLOW_DIR)/5_global_place.def &: $(STAMP_DIR)/5_
 $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/6_detail_place.def $(PLACED_NETLIST) &: $(STAMP_DIR)/6_detail_place.sha
 	$(call run_layout,detail_place)
 
+$(FLOW_DIR)/7_cts.odb: $(STAMP_DIR)/7_cts.sha
+	$(call run_layout,cts)
+
+$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def $(ROUTED_NETLIST) &: $(STAMP_DIR)/8_route.sha
+	$(call run_layout,route)
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 scan: $(FLOW_DIR)/3_scan.odb
 slots: $(FLOW_DIR)/4_slots.odb
 global-place: $(FLOW_DIR)/5_global_place.odb
 place: $(FLOW_DIR)/6_detail_place.odb
+cts: $(FLOW_DIR)/7_cts.odb
+route: $(FLOW_DIR)/8_route.odb
 
 # the picture needs a viewer that reads DEF and saves images without a display
 $(LAYOUT_PICTURE): $(FLOW_DIR)/6_detail_place.def flow/picture.tcl flow/settings.tcl
@@ -79,4 +93,4 @@ $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_f
 layout-check: $(FLOW_DIR)/check_floorplan.pass
 
 layout-clean:
-	rm -rf $(FLOW_DIR)/[1-6]_* $(FLOW_DIR)/slots.tsv $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/check_floorplan.pass
+	rm -rf $(FLOW_DIR)/[1-9]_* $(STAMP_DIR) $(FLOW_DIR)/slots.tsv $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/check_floorplan.pass

@@ -14,14 +14,19 @@ set cell_lefs [list \
   [file join $lef_dir asap7sc7p5t_28_L_1x_220121a.lef] \
   [file join $lef_dir asap7sc7p5t_28_SL_1x_220121a.lef]]
 set macro_lefs [list [file join $lef_dir fakeram_256x64.lef]]
-set slow_libs {}
-foreach vt {LVT SLVT} {
-  foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
-    lassign [split $group _] kind date
-    lappend slow_libs {*}[glob -directory $lib_dir asap7sc7p5t_${kind}_${vt}_SS_nldm_${date}.lib*]
+set corner_libs [dict create]
+foreach corner {SS FF TT} {
+  set libs {}
+  foreach vt {LVT SLVT} {
+    foreach group {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123} {
+      lassign [split $group _] kind date
+      lappend libs {*}[glob -directory $lib_dir asap7sc7p5t_${kind}_${vt}_${corner}_nldm_${date}.lib*]
+    }
   }
+  lappend libs [file join $lib_dir fakeram_256x64.lib]
+  dict set corner_libs $corner $libs
 }
-lappend slow_libs [file join $lib_dir fakeram_256x64.lib]
+set slow_libs [dict get $corner_libs SS]
 set site_name asap7sc7p5t
 set thread_count [setting LAYOUT_THREADS 4]
 
@@ -29,6 +34,7 @@ set thread_count [setting LAYOUT_THREADS 4]
 set design_top tse
 set netlist_file [setting LAYOUT_NETLIST build/synth/tse.v]
 set sdc_files [setting LAYOUT_SDC constraints/func.sdc]
+set shift_sdc_files [setting LAYOUT_SHIFT_SDC constraints/shift.sdc]
 set flow_dir [setting LAYOUT_DIR build/flow]
 
 # floorplan: outline
@@ -112,6 +118,35 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # repair
 set slvt_limit 0.25
+
+# clock tree, built at the slow corner and timed at both
+# The estimate takes M5's resistance for clock wires, about a third of the
+# platform's figure. The trunks route on M4 to M7 (clock_layers), whose
+# resistance is a half to a quarter of M2's and M3's.
+set timing_corners {ss SS ff FF}
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_max_slew 55
+set port_register_spread 30
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
+set case_ports {scan_en}
+set hold_margin 4
+
+# routing, where detailed routing starts only from global routes without
+# overflow and with timing close to met
+set route_setup_floor -10.0
+set route_hold_floor -5.0
+set route_iterations 64
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set eco_hold_margin 2
+
+# the global router keeps back less of each layer than the placer's estimate,
+# and nothing of M6, whose straps already take their tracks out of its capacity
+set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0 M7 0.1}
 
 # checks
 set utilization_ceiling 0.70

@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 
 set table [open [file join $flow_dir slots.tsv]]
 gets $table header
+set report {}
 set worst 0.0
 set worst_name ""
 set count 0
@@ -19,6 +20,7 @@ while {[gets $table line] >= 0} {
   }
   lassign [$inst getLocation] x y
   set distance [expr {hypot([um $x] - $slot_x, [um $y] - $slot_y)}]
+  lappend report [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%.3f" $name $slot_x $slot_y [um $x] [um $y] $distance]
   if {$distance > $worst} {
     set worst $distance
     set worst_name $name
@@ -29,6 +31,13 @@ while {[gets $table line] >= 0} {
   incr count
 }
 close $table
+
+if {[info exists slot_report_file]} {
+  set channel [open $slot_report_file w]
+  puts $channel "instance\tslot_x_um\tslot_y_um\tx_um\ty_um\tdistance_um"
+  puts $channel [join $report \n]
+  close $channel
+}
 
 puts [format "slots: %d registers, worst %.3f um from its slot%s" $count $worst \
   [expr {$worst_name eq "" ? "" : " ($worst_name)"}]]

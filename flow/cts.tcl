@@ -1,0 +1,226 @@
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+open_corners 6_detail_place
+set_mode func
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# macro clock pins off the tree while it is built, since the builder would
+# give the macros a tree of their own, clocked well ahead of the registers
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend macro_clocks [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clocks: [llength $macro_clocks] macro clock pins off the tree"
+
+# scan enable tree
+# The repair leaves scan_en's loads on a deep chain of buffers with hundreds
+# of loads a net, because the port is constant in both modes and no timing
+# asks for more. The chain is replaced by a tree that halves its loads by
+# position until each buffer drives a cluster of its own.
+proc scan_enable_loads {root} {
+  set loads {}
+  set buffers {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net inversions
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        lappend buffers $inst
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+      } elseif {$inversions % 2 != 0} {
+        fail "[plain_name $inst] takes scan_en inverted"
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return [list $loads $buffers]
+}
+
+proc bisect {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 $half-1] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+set scan_port_net [[$block findBTerm scan_en] getNet]
+set scan_root_buffer [[lindex [$scan_port_net getITerms] 0] getInst]
+set scan_root [[$scan_root_buffer findITerm Y] getNet]
+lassign [scan_enable_loads $scan_root] scan_loads scan_buffers
+set kept {}
+foreach iterm $scan_loads {
+  if {[[$iterm getInst] isDoNotTouch]} {
+    lappend kept [$iterm getInst]
+    [$iterm getInst] setDoNotTouch 0
+  }
+}
+foreach inst $scan_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+set items {}
+foreach iterm $scan_loads {
+  $iterm disconnect
+  lassign [$iterm getAvgXY] - x y
+  lappend items [list $iterm $x $y]
+}
+set scan_buffer_master [$db findMaster $scan_enable_buffer]
+set level 0
+while {[llength $items] > $scan_enable_fanout} {
+  set next {}
+  set index 0
+  foreach group [bisect $items $scan_enable_fanout] {
+    set name scan_en_tree_${level}_$index
+    set buffer [odb::dbInst_create $block $scan_buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  puts "scan: scan_en tree level $level, $index buffers"
+  set items $next
+  incr level
+}
+foreach item $items {
+  [lindex $item 0] connect $scan_root
+}
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "scan: [llength $scan_loads] scan enable pins on a tree of $level levels in place of [llength $scan_buffers] buffers"
+
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+# each macro hangs on the parent of the leaf buffer that clocks the nearest
+# register of the ungated tree, through a strong buffer of its own, so that it
+# arrives with the registers next to it
+proc ungated_leaves {port} {
+  set leaves {}
+  set pending [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match SDFH* $master]} {
+        lappend leaves [list $inst $net]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc leaf_parent {iterm leaves} {
+  lassign [$iterm getAvgXY] - x y
+  set best ""
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf inst net
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+    if {$distance >= $best_distance} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set best [[[$driver getInst] findITerm A] getNet]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    fail "no clock buffer near [plain_name [$iterm getInst]]"
+  }
+  return $best
+}
+
+set macro_buffer_master [$db findMaster $macro_clock_buffer]
+foreach entry $macro_clocks {
+  lassign $entry iterm old_net
+  set inst [$iterm getInst]
+  set name [string map {. _} [plain_name $inst]]
+  set parent [leaf_parent $iterm [ungated_leaves [plain_name [lindex [$old_net getBTerms] 0]]]]
+  set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lassign [$iterm getAvgXY] - x y
+  set box [$inst getBBox]
+  set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] - [dbu $macro_halo] : [$box xMax] + [dbu $macro_halo]}]
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
+}
+global_connect
+detailed_placement
+
+# port budgets against the tree just built
+set ::clock_tree_built 1
+read_modes
+set_mode func
+estimate_parasitics -placement
+report_clock_tree {ss ff}
+
+# electrical, setup and hold repair over both corners and both modes
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+# timing at both corners, in both modes
+estimate_parasitics -placement
+set worst_port [report_clock_tree {ss ff}]
+report_scenes 7_cts {ss ff shift_ss shift_ff}
+report_timing_summary
+report_design_area
+report_cells
+
+save_stage 7_cts
+if {$worst_port > $port_register_spread} {
+  fail [format "a port register lies %.1f ps from its clock's mean latency" $worst_port]
+}

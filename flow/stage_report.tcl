@@ -1,0 +1,190 @@
+# clock latency at each rising-edge register, midway between early and late,
+# by scene: scene -> clock -> pin name -> ps; macros and clock gates are no sinks
+proc register_latencies {scenes} {
+  set found [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set inst [$pin instance]
+    if {[get_property $inst is_macro] || [string match ICG* [get_property $inst ref_name]]} {
+      continue
+    }
+    set name [get_full_name $pin]
+    foreach scene $scenes {
+      with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+      foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+        dict set found $scene $clock $name [expr {($early + $late) / 2.0}]
+      }
+    }
+  }
+  return $found
+}
+
+# registers that launch to an output port or capture from an input port; the
+# ports under case analysis start no path
+proc port_registers {} {
+  set names {}
+  set quiet [concat [clock_ports] $::case_ports]
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $quiet} {
+      continue
+    }
+    foreach end [get_fanout -from $port -endpoints_only] {
+      if {![get_property $end is_port]} {
+        lappend names [get_full_name [$end instance]]
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach start [get_fanin -to $port -startpoints_only] {
+      if {![get_property $start is_port]} {
+        lappend names [get_full_name [$start instance]]
+      }
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# spread of the tree, of the port registers about the mean, and of the lanes'
+# means; the last figure of the returned list is the worst port register
+proc report_clock_tree {scenes} {
+  set latencies [register_latencies $scenes]
+  set port_instances [port_registers]
+  set lanes [dict create]
+  set table [open [file join $::flow_dir slots.tsv]]
+  gets $table
+  while {[gets $table line] >= 0} {
+    set name [lindex [split $line \t] 0]
+    foreach pattern [list $::row_lanes $::column_lanes] {
+      set match [regexp -inline $pattern $name]
+      if {[llength $match] > 0} {
+        dict set lanes $name [lindex $match 0]
+      }
+    }
+  }
+  close $table
+
+  set worst_port 0.0
+  dict for {scene clocks} $latencies {
+    dict for {clock pins} $clocks {
+      set values [dict values $pins]
+      set average [mean $values]
+      set port_gaps {}
+      set lane_values [dict create]
+      dict for {pin latency} $pins {
+        set inst [file dirname $pin]
+        if {$inst in $port_instances} {
+          lappend port_gaps [expr {abs($latency - $average)}]
+        }
+        if {[dict exists $lanes $inst]} {
+          dict lappend lane_values [dict get $lanes $inst] $latency
+        }
+      }
+      set port_worst [expr {[llength $port_gaps] > 0 ? [tcl::mathfunc::max {*}$port_gaps] : 0.0}]
+      set worst_port [expr {max($worst_port, $port_worst)}]
+      puts [format "clocks: %s %s %d registers, latency mean %.1f ps, from %.1f to %.1f ps" $scene $clock \
+        [llength $values] $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+      puts [format "clocks: %s %s %d port registers, worst %.1f ps from the mean" $scene $clock \
+        [llength $port_gaps] $port_worst]
+      if {[dict size $lane_values] > 0} {
+        set lane_means [lmap values [dict values $lane_values] {mean $values}]
+        puts [format "clocks: %s %s %d lanes, lane means from %.1f to %.1f ps" $scene $clock \
+          [dict size $lane_values] [tcl::mathfunc::min {*}$lane_means] [tcl::mathfunc::max {*}$lane_means]]
+      }
+    }
+  }
+
+  foreach scene $scenes {
+    set worst_slew 0.0
+    set worst_pin ""
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "clocks: %s worst clock-pin slew %.1f ps at %s" $scene $worst_slew $worst_pin]
+  }
+  report_clock_skew
+  report_clock_latency
+  return $worst_port
+}
+
+# worst slack of a scene in ps, setup (max) or hold (min)
+proc scene_slack {scene side} {
+  with_output_to_variable text [list report_checks -scenes $scene -path_delay $side -format end -group_path_count 1]
+  set worst ""
+  foreach {- slack} [regexp -all -inline -line {(-?[\d.]+) \((?:MET|VIOLATED)\)$} $text] {
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    fail "no $side paths in scene $scene"
+  }
+  return $worst
+}
+
+proc report_scenes {stage scenes} {
+  foreach scene $scenes {
+    foreach side {max min} {
+      report_checks -scenes $scene -path_delay $side -group_path_count 1 -fields {slew cap fanout} \
+        > [file join $::flow_dir reports ${stage}_${scene}_$side.rpt]
+      report_checks -scenes $scene -path_delay $side -group_path_count 10 -format end
+    }
+    puts [format "timing: %s setup %.1f ps, hold %.1f ps" $scene [scene_slack $scene max] [scene_slack $scene min]]
+  }
+}
+
+# cells by threshold voltage, fill and taps aside
+proc report_cells {} {
+  set counts [dict create L 0 SL 0 R 0]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::tap_cell || $master in $::fill_cells} {
+      continue
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> vt]} {
+      dict incr counts $vt
+      incr cells
+    }
+  }
+  set share [expr {double([dict get $counts SL]) / $cells}]
+  puts [format "cells: %d, LVT %d, SLVT %d (%.1f%%), RVT %d" $cells [dict get $counts L] \
+    [dict get $counts SL] [expr {100.0 * $share}] [dict get $counts R]]
+  if {$share > $::slvt_limit} {
+    fail [format "SLVT share %.1f%% over %.0f%%" [expr {100.0 * $share}] [expr {100.0 * $::slvt_limit}]]
+  }
+}
+
+# the router keeps its congestion markers in the database and writes them to
+# the report, so the markers of an earlier route go before each new one; with
+# no markers left there is no report
+proc clear_congestion {report} {
+  set category [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$category ne "NULL"} {
+    odb::dbMarkerCategory_destroy $category
+  }
+  file delete $report
+}
+
+proc global_overflow {report} {
+  set congested 0
+  set overflow 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach {- excess} [regexp -all -inline {congestion:(\d+)} [read $channel]] {
+      incr congested
+      incr overflow $excess
+    }
+    close $channel
+  } elseif {[[ord::get_db_block] findMarkerCategory "Global route"] ne "NULL"} {
+    fail "congestion markers stored, but no report $report"
+  }
+  puts "routing: overflow of $overflow tracks over $congested gcell edges"
+  return $overflow
+}
