@@ -1,4 +1,4 @@
-# layout from the floorplan to the routed block, one script and database a stage
+# layout from the floorplan to the routed block, its GDS and hand-off views, one script and database a stage
 FLOW_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/tse.v
 LAYOUT_SDC ?= constraints/func.sdc
@@ -11,6 +11,10 @@ LAYOUT_CONSTRAINTS := $(or $(SDC_FILES),$(wildcard constraints/*.sdc constraints
 PLACED_DEF := $(FLOW_DIR)/5_global_place.def
 PLACED_NETLIST := $(FLOW_DIR)/6_detail_place.v
 ROUTED_NETLIST := $(FLOW_DIR)/8_route.v
+FINAL_DEF := $(FLOW_DIR)/9_eco.def
+FINAL_GDS := $(FLOW_DIR)/tse.gds
+HANDOFF_DIR ?= build/handoff
+VIEW_CORNERS := ss ff tt
 LAYOUT_PICTURE ?= doc/layout.png
 
 # one stage: its script, with the log kept and its tail shown on a failure
@@ -20,7 +24,7 @@ define run_layout
 	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan pdn scan slots global-place place cts route layout-picture layout-check layout-clean
+.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture layout-check layout-clean
 
 # a stage runs again when the hashes in its stamp change: those of its
 # scripts, the settings, the constraints and the stamp of the stage before it
@@ -42,6 +46,10 @@ $(STAMP_DIR)/7_cts.sha: flow/cts.tcl flow/stage_report.tcl $(STAMP_DIR)/6_detail
     | $(FLOW_DIR)/6_detail_place.odb
 $(STAMP_DIR)/8_route.sha: flow/route.tcl flow/stage_report.tcl flow/slot_report.tcl $(STAMP_DIR)/7_cts.sha $(LAYOUT_INPUTS) \
     | $(FLOW_DIR)/7_cts.odb
+$(STAMP_DIR)/9_eco.sha: flow/eco.tcl flow/stage_report.tcl flow/slot_report.tcl $(STAMP_DIR)/8_route.sha $(LAYOUT_INPUTS) \
+    | $(FLOW_DIR)/8_route.odb
+$(STAMP_DIR)/gds.sha: flow/gds.py $(STAMP_DIR)/9_eco.sha | $(FINAL_DEF)
+$(STAMP_DIR)/views.sha: flow/timing_view.tcl flow/abstract.tcl $(STAMP_DIR)/9_eco.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/9_eco.odb
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/1_floorplan.sha
 	$(call run_layout,floorplan)
@@ -67,6 +75,40 @@ $(FLOW_DIR)/7_cts.odb: $(STAMP_DIR)/7_cts.sha
 $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/8_route.def $(ROUTED_NETLIST) &: $(STAMP_DIR)/8_route.sha
 	$(call run_layout,route)
 
+$(FLOW_DIR)/9_eco.odb $(FINAL_DEF) $(FLOW_DIR)/9_eco.v $(FLOW_DIR)/9_eco.spef $(FLOW_DIR)/9_eco_func.sdc \
+    $(FLOW_DIR)/9_eco_shift.sdc $(FLOW_DIR)/reports/9_eco_slots.tsv &: $(STAMP_DIR)/9_eco.sha
+	$(call run_layout,eco)
+
+# the cells' layouts merged into the routed DEF, with the platform's layer map
+$(FINAL_GDS): $(STAMP_DIR)/gds.sha
+	GDS_DEF=$(FINAL_DEF) GDS_OUT=$@ $(STREAM_GDS) flow/gds.py > $(FLOW_DIR)/logs/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(FLOW_DIR)/logs/gds.log
+
+# hand-off views: abstract, timing views one corner a session from an SDC
+# without the driving cell, netlist, constraints as used and slot report
+$(HANDOFF_DIR)/constraints/func.sdc: $(STAMP_DIR)/views.sha
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r constraints/. $(@D)/
+	sed -i '/set_driving_cell/d' $(@D)/func/electrical.sdc
+
+$(HANDOFF_DIR)/tse.lef: $(STAMP_DIR)/views.sha
+	@mkdir -p $(@D)
+	LAYOUT_LEF=$@ $(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/abstract.log; exit 1; }
+	@grep '^views:' $(FLOW_DIR)/logs/abstract.log
+
+$(VIEW_CORNERS:%=$(HANDOFF_DIR)/tse_%.lib): $(HANDOFF_DIR)/tse_%.lib: $(HANDOFF_DIR)/constraints/func.sdc
+	LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z) LAYOUT_VIEW=$@ LAYOUT_VIEW_SDC=$< \
+	  $(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/timing_view.tcl > $(FLOW_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/view_$*.log; exit 1; }
+	@grep '^views:' $(FLOW_DIR)/logs/view_$*.log
+
+$(HANDOFF_DIR)/tse.v: $(FLOW_DIR)/9_eco.v
+$(HANDOFF_DIR)/tse_func.sdc: $(FLOW_DIR)/9_eco_func.sdc
+$(HANDOFF_DIR)/tse_shift.sdc: $(FLOW_DIR)/9_eco_shift.sdc
+$(HANDOFF_DIR)/tse_slots.tsv: $(FLOW_DIR)/reports/9_eco_slots.tsv
+$(HANDOFF_DIR)/tse.gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/tse.v $(HANDOFF_DIR)/tse_func.sdc $(HANDOFF_DIR)/tse_shift.sdc $(HANDOFF_DIR)/tse_slots.tsv $(HANDOFF_DIR)/tse.gds:
+	@mkdir -p $(@D)
+	cp $< $@
+
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 scan: $(FLOW_DIR)/3_scan.odb
@@ -75,6 +117,10 @@ global-place: $(FLOW_DIR)/5_global_place.odb
 place: $(FLOW_DIR)/6_detail_place.odb
 cts: $(FLOW_DIR)/7_cts.odb
 route: $(FLOW_DIR)/8_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
+gds: $(FINAL_GDS)
+handoff: $(HANDOFF_DIR)/tse.lef $(VIEW_CORNERS:%=$(HANDOFF_DIR)/tse_%.lib) $(HANDOFF_DIR)/tse.v \
+    $(HANDOFF_DIR)/tse_func.sdc $(HANDOFF_DIR)/tse_shift.sdc $(HANDOFF_DIR)/tse_slots.tsv $(HANDOFF_DIR)/tse.gds
 
 # the picture needs a viewer that reads DEF and saves images without a display
 $(LAYOUT_PICTURE): $(FLOW_DIR)/6_detail_place.def flow/picture.tcl flow/settings.tcl
@@ -93,4 +139,4 @@ $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_f
 layout-check: $(FLOW_DIR)/check_floorplan.pass
 
 layout-clean:
-	rm -rf $(FLOW_DIR)/[1-9]_* $(STAMP_DIR) $(FLOW_DIR)/slots.tsv $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/check_floorplan.pass
+	rm -rf $(FLOW_DIR)/[1-9]_* $(FINAL_GDS) $(STAMP_DIR) $(HANDOFF_DIR) $(FLOW_DIR)/slots.tsv $(FLOW_DIR)/scan_chains.tsv $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/check_floorplan.pass
