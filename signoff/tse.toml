@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/tse.v"
-def = "build/flow/6_detail_place.def"
+def = "build/flow/9_eco.def"
 gds = "build/flow/tse.gds"
 
 [[macro]]
