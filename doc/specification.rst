@@ -573,7 +573,10 @@ reach within two more ``ring_clk`` edges, so when the reset ends no
 handshake is half done on either side. This assumes ``clk`` runs, at least
 as fast as ``ring_clk``.
 
-Both resets may overlap in any order.
+Both resets may overlap in any order. After power-up the core's request
+synchronizers hold unknown values until the ring's requests are defined, so
+``ring_rst_n`` must have seen one ``ring_clk`` edge, and ``clk`` three more
+edges, before ``rst_n`` is released for the first time.
 
 Configuration handshakes
 ------------------------
