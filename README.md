@@ -9,15 +9,15 @@ The layout picture is made by the layout flow (`make layout-picture`).
 
 ## Targets
 
-Throughput and latency are the bench's figures on the RTL. Timing and drop wait for the routed layout.
+Throughput and latency are the bench's figures on the RTL, and timing is the layout flow's own, ahead of sign-off. The drop waits for the sign-off's power run.
 
 | Figure | Target | Measured |
 | --- | --- | --- |
-| Clock `clk` at SS, 0.63 V, 100 C | 889 ps | not yet measured |
-| Clock `ring_clk` | 5.0 ns | not yet measured |
+| Clock `clk` at SS, 0.63 V, 100 C | 889 ps | met with 24.5 ps of setup slack after routing, by the flow's timing |
+| Clock `ring_clk` | 5.0 ns | met after routing, by the flow's timing |
 | Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,145 |
-| SLVT share of cells | 25% at most | 7.7% after synthesis, 11.2% after placement |
-| Utilization of the L outline | 54% | 52.3% after detailed placement |
+| SLVT share of cells | 25% at most | 7.7% after synthesis, 7.9% after routing |
+| Utilization of the L outline | 54% | 55.1% after detailed placement |
 | Static drop per rail | 3% at most | not yet measured |
 | 16x16 CU interval times lanes | 12,800 lane-cycles at most | 12,588 (1,049 cycles at 12 lanes) |
 | 32x32 CU interval times lanes | 102,400 lane-cycles at most | 98,604 (8,217 cycles at 12 lanes) |
