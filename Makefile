@@ -14,7 +14,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/signoff.mk
 
-.PHONY: all synth equiv bench lint signoff-early signoff-synth ci clean FORCE
+.PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff signoff-record clean FORCE
 
 all: synth
 
@@ -76,13 +76,22 @@ signoff-early: $(PLACED_DEF)
 signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
-# what CI runs
+# what CI runs; the sign-off's own checks take eight cores there, since CI runs alone
 ci:
-	$(SIGNOFF) --only lock,design,bench --out build/signoff-ci
+	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) layout-check
+
+# the whole sign-off of the routed block, then the project's own checks
+signoff: eco gds handoff
+	$(SIGNOFF) --out build/signoff/tse
+	$(MAKE) own-checks
+
+# the same, writing the run's figures to runs/signoff.csv
+signoff-record: eco gds handoff
+	$(SIGNOFF) --record --out build/signoff/tse
 
 clean: layout-clean
 	rm -rf $(SYNTH_DIR) $(CI_DIR) build/signoff-ci build/signoff-early build/signoff-synth build/signoff-design
