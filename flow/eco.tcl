@@ -46,17 +46,20 @@ proc snapshot {} {
 read_spef [file join $flow_dir 8_route.spef]
 lassign [worst_of_scenes] setup_slack hold_slack
 puts [format "timing: after routing, worst setup %.1f ps, worst hold %.1f ps over both corners and modes" $setup_slack $hold_slack]
+set electrical [electrical_violations]
 report_scenes 9_eco_before {ss ff shift_ss shift_ff}
 
 set added 0
 set removed 0
 set changed 0
 set touched {}
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   remove_fillers
   lassign [snapshot] cells_before nets_before
   global_route -start_incremental
+  repair_design
   repair_timing -setup -hold -hold_margin $eco_hold_margin
+  repair_design
 
   # only new and resized cells move
   set held {}
@@ -135,6 +138,7 @@ if {$violations > 0} {
 
 extracted_timing
 set worst_port [report_clock_tree {ss ff}]
+electrical_violations
 report_scenes 9_eco {ss ff shift_ss shift_ff}
 report_timing_summary
 report_design_area

@@ -21,7 +21,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 define run_layout
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
-	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
+	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|eco|electrical|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
 .PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture layout-check layout-clean

@@ -19,9 +19,12 @@ estimate_parasitics -global_routing
 report_scenes 8_global_route {ss ff shift_ss shift_ff}
 
 # repair on the global routes, which updates the routes it touched
+# The design repair runs again after hold repair, whose buffers were seen to
+# drive twelve macro pins at 0.40 ns of slew.
 global_route -start_incremental
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin
+repair_design
 detailed_placement
 clear_congestion $congestion_file
 global_route -end_incremental
@@ -95,6 +98,7 @@ extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_spef [file join $flow_dir 8_route.spef]
 read_spef [file join $flow_dir 8_route.spef]
 set worst_port [report_clock_tree {ss ff}]
+electrical_violations
 report_scenes 8_route {ss ff shift_ss shift_ff}
 report_timing_summary
 report_design_area

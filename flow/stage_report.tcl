@@ -188,3 +188,16 @@ proc global_overflow {report} {
   puts "routing: overflow of $overflow tracks over $congested gcell edges"
   return $overflow
 }
+
+# slew, capacitance and fanout limits of Liberty and the SDC
+proc electrical_violations {} {
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  set fanouts [sta::max_fanout_violation_count]
+  puts "electrical: $slews slew, $loads capacitance and $fanouts fanout violations"
+  if {$slews + $loads + $fanouts > 0} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  return [expr {$slews + $loads + $fanouts}]
+}
+
