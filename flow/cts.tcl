@@ -94,6 +94,7 @@ foreach iterm $scan_loads {
 }
 set scan_buffer_master [$db findMaster $scan_enable_buffer]
 set level 0
+set tree_cells {}
 while {[llength $items] > $scan_enable_fanout} {
   set next {}
   set index 0
@@ -101,6 +102,7 @@ while {[llength $items] > $scan_enable_fanout} {
     set name scan_en_tree_${level}_$index
     set buffer [odb::dbInst_create $block $scan_buffer_master $name]
     set net [odb::dbNet_create $block $name]
+    lappend tree_cells $buffer $net
     [$buffer findITerm Y] connect $net
     foreach item $group {
       [lindex $item 0] connect $net
@@ -121,6 +123,12 @@ foreach item $items {
 }
 foreach inst $kept {
   $inst setDoNotTouch 1
+}
+
+# the repairs see no timing on a constant net and would fold the tree back
+# into a chain, so its buffers and nets are kept as built
+foreach object [concat $tree_cells [list $scan_root]] {
+  $object setDoNotTouch 1
 }
 puts "scan: [llength $scan_loads] scan enable pins on a tree of $level levels in place of [llength $scan_buffers] buffers"
 
@@ -219,6 +227,7 @@ report_scenes 7_cts {ss ff shift_ss shift_ff}
 report_timing_summary
 report_design_area
 report_cells
+report_scan_enable_tree
 
 save_stage 7_cts
 if {$worst_port > $port_register_spread} {

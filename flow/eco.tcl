@@ -53,7 +53,9 @@ set added 0
 set removed 0
 set changed 0
 set touched {}
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+# sign-off was seen to read hold about a picosecond worse than this
+# extraction, so ends inside the hold margin are repaired too
+if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $electrical > 0} {
   remove_fillers
   lassign [snapshot] cells_before nets_before
   global_route -start_incremental
@@ -142,3 +144,5 @@ electrical_violations
 report_scenes 9_eco {ss ff shift_ss shift_ff}
 report_timing_summary
 report_design_area
+report_cells
+report_scan_enable_tree

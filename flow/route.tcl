@@ -102,3 +102,5 @@ electrical_violations
 report_scenes 8_route {ss ff shift_ss shift_ff}
 report_timing_summary
 report_design_area
+report_cells
+report_scan_enable_tree

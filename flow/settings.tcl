@@ -132,7 +132,7 @@ set clock_max_skew 20
 set clock_max_slew 55
 set port_register_spread 30
 set scan_enable_buffer BUFx4_ASAP7_75t_L
-set scan_enable_fanout 24
+set scan_enable_fanout 32
 set case_ports {scan_en}
 set hold_margin 4
 

@@ -201,3 +201,43 @@ proc electrical_violations {} {
   return [expr {$slews + $loads + $fanouts}]
 }
 
+# depth and widest net of the scan enable tree, which must reach every scan
+# enable pin
+proc report_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  set pending [list [list [[$block findBTerm scan_en] getNet] 0]]
+  set loads 0
+  set buffers 0
+  set depth 0
+  set widest 0
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry net level
+    set fanout 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr fanout
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+      } else {
+        incr loads
+      }
+    }
+    set depth [expr {max($depth, $level)}]
+    set widest [expr {max($widest, $fanout)}]
+  }
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SE] ne "NULL"} {
+      incr pins
+    }
+  }
+  puts "scan: scan_en reaches $loads of $pins scan enable pins through $buffers buffers, $depth levels deep, at most $widest loads a net"
+  if {$loads != $pins} {
+    fail "scan_en misses [expr {$pins - $loads}] scan enable pins"
+  }
+}
