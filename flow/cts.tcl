@@ -99,9 +99,9 @@ while {[llength $items] > $scan_enable_fanout} {
   set next {}
   set index 0
   foreach group [bisect $items $scan_enable_fanout] {
-    set name scan_en_tree_${level}_$index
-    set buffer [odb::dbInst_create $block $scan_buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    # instance and net apart in name, since a Verilog reader refuses a cell and a wire of one name
+    set buffer [odb::dbInst_create $block $scan_buffer_master scan_en_tree_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_net_${level}_$index]
     lappend tree_cells $buffer $net
     [$buffer findITerm Y] connect $net
     foreach item $group {
