@@ -38,14 +38,15 @@ set width [expr {[$die xMax] - [$die xMin]}]
 set height [expr {[$die yMax] - [$die yMin]}]
 set site_width [expr {round(0.054 * $units)}]
 set row_height [expr {round(0.27 * $units)}]
-set notch_width [expr {round($width * $notch_width_share)}]
-set notch_height [expr {round($height * $notch_height_share)}]
+# each notch edge on its own grid, within half a step of its share
+set notch_width [expr {round($width * $notch_width_share / $site_width) * $site_width}]
+set notch_height [expr {round($height * $notch_height_share / $row_height) * $row_height}]
 set notch_x [expr {[$die xMax] - $notch_width}]
 set notch_y [expr {[$die yMax] - $notch_height}]
 set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
 check [expr {$width == $height}] [format "die %.3f x %.3f um is square" [um $width] [um $height]]
 check [expr {$width % $row_height == 0 && $notch_x % $site_width == 0 && $notch_y % $row_height == 0 \
-  && abs($notch_width - $width * $notch_width_share) < 1 && abs($notch_height - $height * $notch_height_share) < 1}] \
+  && abs($notch_width - $width * $notch_width_share) <= $site_width / 2.0 && abs($notch_height - $height * $notch_height_share) <= $row_height / 2.0}] \
   [format "notch %.3f x %.3f um at (%.3f, %.3f) on the site and row grids" \
     [um $notch_width] [um $notch_height] [um $notch_x] [um $notch_y]]
 
