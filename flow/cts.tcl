@@ -92,15 +92,20 @@ foreach iterm $scan_loads {
   lassign [$iterm getAvgXY] - x y
   lappend items [list $iterm $x $y]
 }
-set scan_buffer_master [$db findMaster $scan_enable_buffer]
+# the leaves drive clusters of scan flops; the trunk spans the die, so its
+# buffers are strong and drive a few neighbours each, which keeps its nets short
+set trunk_master [$db findMaster $scan_enable_trunk_buffer]
+$scan_root_buffer swapMaster $trunk_master
 set level 0
-set tree_cells {}
-while {[llength $items] > $scan_enable_fanout} {
+set tree_cells [list $scan_root_buffer]
+set fanout $scan_enable_fanout
+while {[llength $items] > $fanout} {
   set next {}
   set index 0
-  foreach group [bisect $items $scan_enable_fanout] {
+  set master [expr {$level == 0 ? [$db findMaster $scan_enable_buffer] : $trunk_master}]
+  foreach group [bisect $items $fanout] {
     # instance and net apart in name, since a Verilog reader refuses a cell and a wire of one name
-    set buffer [odb::dbInst_create $block $scan_buffer_master scan_en_tree_${level}_$index]
+    set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$index]
     set net [odb::dbNet_create $block scan_en_net_${level}_$index]
     lappend tree_cells $buffer $net
     [$buffer findITerm Y] connect $net
@@ -116,6 +121,7 @@ while {[llength $items] > $scan_enable_fanout} {
   }
   puts "scan: scan_en tree level $level, $index buffers"
   set items $next
+  set fanout $scan_enable_trunk_fanout
   incr level
 }
 foreach item $items {

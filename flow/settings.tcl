@@ -132,8 +132,10 @@ set clock_max_skew 20
 set clock_max_slew 55
 set port_register_spread 30
 set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_fanout 32
-set case_ports {scan_en}
+set scan_enable_trunk_fanout 4
+set case_ports {scan_en 0}
 set hold_margin 4
 
 # routing, where detailed routing starts only from global routes without

@@ -22,7 +22,7 @@ proc register_latencies {scenes} {
 # ports under case analysis start no path
 proc port_registers {} {
   set names {}
-  set quiet [concat [clock_ports] $::case_ports]
+  set quiet [concat [clock_ports] [dict keys $::case_ports]]
   foreach port [all_inputs] {
     if {[get_full_name $port] in $quiet} {
       continue
@@ -190,13 +190,21 @@ proc global_overflow {report} {
 }
 
 # slew, capacitance and fanout limits of Liberty and the SDC
+# Sign-off holds the nets of constant ports to the limits too, which the
+# timer skips under case analysis, so the count lifts it for a moment.
 proc electrical_violations {} {
+  dict for {port value} $::case_ports {
+    unset_case_analysis [get_ports $port]
+  }
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
   set fanouts [sta::max_fanout_violation_count]
   puts "electrical: $slews slew, $loads capacitance and $fanouts fanout violations"
   if {$slews + $loads + $fanouts > 0} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
+  }
+  dict for {port value} $::case_ports {
+    set_case_analysis $value [get_ports $port]
   }
   return [expr {$slews + $loads + $fanouts}]
 }
