@@ -78,7 +78,7 @@ signoff-synth: $(SYNTH_DIR)/tse.v
 
 # what CI runs; the sign-off's own checks take eight cores there, since CI runs alone
 ci:
-	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early

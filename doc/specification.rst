@@ -663,8 +663,21 @@ standard cells with scan flops and hold buffers, and the macros. With a
 bounding box W x W and a notch of 0.4 W x 0.45 W the L has 0.82 W**2, so
 ``W = sqrt((cells + macros) / (0.54 * 0.82))``, rounded up so that every
 edge lies on the 0.054 um site grid and the 0.27 um row grid. The estimate
-of the plan is W = 178.2 um with a notch of 71.28 x 80.19 um. The outline
+of the plan was W = 178.2 um with a notch of 71.28 x 80.19 um. The outline
 is fixed at RTL freeze from the measured area.
+
+RTL freeze
+----------
+
+The RTL is frozen at 12 lanes with 54,145 cells after synthesis (15,763
+flops, 8,990.7 um2). With the scan flops (1,149.1 um2 more), an allowance of
+1,500 hold buffers (109.4 um2) and the macros (5,617.9 um2), the L needs
+15,867.1 um2 at 54%, which gives W = 189.297 um. The die is W rounded up to
+the row grid, 189.54 um square, with the notch's width rounded to the site
+grid and its height to the row grid: 75.816 x 85.320 um (40.00% x 45.01%)
+at the northeast corner. The L core is 29,456.8 um2 and the utilization at
+the floorplan is 53.87%. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 Power and routing
 -----------------
