@@ -3,10 +3,12 @@ Floorplan
 =========
 
 The block is an L inside a square die of side W, with the notch at the
-northeast corner. The flow in ``flow/`` builds it in six stages, each saving a
-database in ``build/flow/``, and ``flow/settings.tcl`` holds every number below
-that is not derived from the netlist. The figures are those of the netlist of
-54,145 cells synthesized at 12 lanes.
+northeast corner. The flow in ``flow/`` builds it one stage at a time, each
+saving a database in ``build/flow/``, and ``flow/settings.tcl`` holds every
+number below that is not derived from the netlist. This document covers the
+six stages up to detailed placement, and ``doc/integration.rst`` the routed
+block and its views. The figures are those of the netlist of 54,145 cells
+synthesized at 12 lanes.
 
 Outline
 =======

@@ -123,7 +123,7 @@ handoff: $(HANDOFF_DIR)/tse.lef $(VIEW_CORNERS:%=$(HANDOFF_DIR)/tse_%.lib) $(HAN
     $(HANDOFF_DIR)/tse_func.sdc $(HANDOFF_DIR)/tse_shift.sdc $(HANDOFF_DIR)/tse_slots.tsv $(HANDOFF_DIR)/tse.gds
 
 # the picture needs a viewer that reads DEF and saves images without a display
-$(LAYOUT_PICTURE): $(FLOW_DIR)/6_detail_place.def flow/picture.tcl flow/settings.tcl
+$(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl flow/settings.tcl
 	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER names no viewer))
 	LAYOUT_PICTURE_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 

@@ -1,0 +1,154 @@
+=================
+Integration notes
+=================
+
+These notes are for the integrator who places the hardened ``tse`` block in
+the chip. The views come from the routed block after its ECO stage, and
+``make handoff`` writes them to ``build/handoff/``. The figures below are
+those of the netlist of 54,145 cells at 12 lanes, which the layout takes to
+69,291 cells, tap and fill cells aside, with the clock trees, the scan enable
+tree and the hold buffers. Of these, 5,671 (8.2%) are SLVT and the rest LVT.
+
+Views
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+   * - ``tse.lef``
+     - abstract of the block, CLASS BLOCK, with its pins, supply pins and
+       obstructions
+   * - ``tse_ss.lib``, ``tse_ff.lib``, ``tse_tt.lib``
+     - timing views at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
+       (0.70 V, 25 C), each written in a session with only that corner loaded
+   * - ``tse.v``
+     - the routed netlist, without tap and fill cells
+   * - ``tse_func.sdc``, ``tse_shift.sdc``
+     - the functional and shift constraints as the layout used them, with the
+       port delays referred to the register nearest the mean clock arrival
+   * - ``tse_slots.tsv``
+     - each lane register with its slot and its place after routing, all
+       within 0.000 um
+   * - ``tse.gds``
+     - the layout with the cells as instances, streamed with the platform's
+       layer map
+
+The timing views come from a copy of the functional SDC without its
+``set_driving_cell`` line. With the board's driving cell left in, the model
+would count that cell into every arc of the clock port, and the top would
+read hold from the block as better than it is.
+
+Outline and notch
+=================
+
+The block is an L inside a square of 189.54 x 189.54 um, with its origin at
+the lower left corner. The notch, from (113.724, 104.22) to the northeast
+corner, belongs to the chip. The kit's technology LEF has no OVERLAP layer,
+so the abstract keeps the square as its SIZE and leaves the notch as an
+obstruction-free cut-out: no pin, obstruction or supply shape of the block
+lies in it on any layer, which the abstract stage checks. The integrator
+places and routes the reference cache in the notch. No cell, wire or grid
+shape of the block lies in it, and the row just below it is left empty.
+
+Pins
+====
+
+Signal pins lie on the die's west and south edges, on the layer's tracks.
+No signal pin lies on the notch edges or the north and east edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+   * - ``res_*``
+     - west
+     - M4
+     - 106.14 to 140.26
+   * - ``ring_si``, ``ring_shift``, ``ring_update``, ``ring_capture``,
+       ``ring_so``
+     - south
+     - M5
+     - 18.95 to 68.23
+   * - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``scan_en``,
+       ``scan_in[8:0]``, ``scan_out[8:0]``
+     - south
+     - M5
+     - 75.82 to 102.35
+   * - ``dec_*``
+     - south
+     - M5
+     - 109.93 to 181.96
+
+Every port but the two clocks has a buffer of its own next to its pin.
+
+Supply
+======
+
+The block is fed only through its M9 straps, which are its VDD and VSS pins.
+They run north to south, 1.2 um wide, VSS centred at x = 2.0 + 10.8 k um and
+VDD at x = 4.8 + 10.8 k um, 18 of each. West of the notch they run the full
+height of the die. East of it they stop at y = 103.22 um, below the notch.
+M8 carries the block's own straps and is not a pin layer. The top joins the
+block through these M9 pins.
+
+Clocks
+======
+
+Both clocks enter at the south edge and are propagated in the views. Each
+SRAM clock pin hangs on the register tree through a BUFx12f of its own, so
+that the macros are clocked with the registers next to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Latency at SS (ps)
+     - Latency at FF (ps)
+   * - ``clk``
+     - 889 ps
+     - 262.5 mean, 251.0 to 283.6
+     - 156.7 mean, 147.8 to 169.1
+   * - ``ring_clk``
+     - 5.0 ns
+     - 133.9 mean, 131.1 to 137.5
+     - 80.6 mean, 78.3 to 82.7
+
+The registers on port paths lie within 18.1 ps of their clock's mean
+latency at SS and within 10.8 ps at FF. The worst clock-pin slew is 53.4 ps
+at SS. A top that balances its own tree to the block's should aim its clock
+at the block's pin about 262 ps ahead of its own registers at SS.
+
+Budgets
+=======
+
+Port delays count from the mean clock arrival at the block's registers, as
+in the specification. The views carry the block's own share of each port
+path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay outside the block
+   * - ``res_*``
+     - 355 ps of ``clk``
+   * - ``dec_*``
+     - 445 ps of ``clk``
+   * - ``ring_*``
+     - 2.25 ns of ``ring_clk``
+   * - ``rst_n``, ``scan_*`` in ``func``
+     - 445 ps of ``clk``, and of ``ring_clk`` for ``scan_in[8]`` and
+       ``scan_out[8]``
+   * - ``ring_rst_n``
+     - 2.25 ns of ``ring_clk``
+   * - Every port in ``shift``
+     - 3.0 ns, both clocks at 10 ns
+
+``scan_en`` is 0 in ``func`` and 1 in ``shift``. The crossings between the
+two clocks are bounded inside the block and need nothing at the top.
