@@ -120,8 +120,8 @@ run yet on the design as it stands.
      - minor
      - every edge on the site and row grid; clock gates sized to their fanout
        or buffered; a large driver at each macro clock pin
-     - the floorplan script's grid check; clock-pin slew at every corner after
-       the tree (open)
+     - the floorplan check of the outline's grid; the sign-off's clock-pin
+       slew at every corner after the tree
    * - 15
      - A position that keeps only part of the CU left the discarded residual
        out of its distortion: a 16x16 CU with a zero top-left quarter chose
@@ -159,8 +159,8 @@ run yet on the design as it stands.
      - the core acknowledges both requests during ``rst_n``; an update then
        has no effect and a capture loads zero counters; a controller leaves
        10 ``ring_clk`` cycles after each command
-     - run ``resets``: updates and a capture during a held ``rst_n``, then
-       the configuration and status read back (open)
+     - run ``resets``: an update and a capture during a long ``rst_n``, then
+       the configuration and status read back
    * - 19
      - The rule ignored the secondary transform's backlog, so a 16x16 CU after
        three 8x8 CUs decided about 1,644 cycles after its last beat, against

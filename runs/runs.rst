@@ -1,0 +1,56 @@
+====
+Runs
+====
+
+One row for each run of the flow that decided something. WNS, TNS and hold
+are at the SS corner in mode ``func`` unless the row says otherwise; a dash
+means the stage did not reach that figure. Each row names its record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001 first synthesis, 16 lanes
+     - ac20c5e
+     - synthesis
+     - +5 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 9,753 cells, 5,504 macros
+   * - 001 first synthesis, 12 lanes
+     - 79b5f54
+     - synthesis
+     - +6 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 8,987 cells, 5,504 macros
+   * - 002 first placement
+     - c2ea0ef
+     - detailed placement
+     - +36.4
+     - 0
+     - -
+     - 19 tracks at global placement
+     - -
+     - 53.87% of the L at the floorplan
+   * - 003 first routed block, whole sign-off
+     - 6c1c592
+     - GDS, sign-off FAIL
+     - +24.5 (flow); sign-off slack passes
+     - 0
+     - +6.3 at FF (flow); sign-off slack passes
+     - 0
+     - 0 router; 420 deck markers (M6.W.2)
+     - 69,291 cells after routing

@@ -5,20 +5,27 @@ It is a flat ASAP7 block with eight `fakeram_256x64` macros, clocked at 889 ps a
 
 ![Layout](doc/layout.png)
 
-The layout picture is made by the layout flow (`make layout-picture`).
+The picture shows the routed block of commit 6c1c592, drawn by `make layout-picture`. The notch at the northeast corner is ceded to the reference cache.
+
+## Status
+
+The RTL is frozen at 12 lanes (commit d8bb3fe). The block is routed to GDS with its hand-off views, but it is **not signed off**: the first whole sign-off run (commit 6c1c592, record `runs/003-first-signoff.rst`) ended SIGNOFF FAIL, and every item still open stands in `signoff/pending` with its figure and cause.
 
 ## Targets
 
-Throughput and latency are the bench's figures on the RTL, and timing is the layout flow's own, ahead of sign-off. The drop waits for the sign-off's power run.
+Throughput and latency are the bench's figures on the RTL (commit d8bb3fe). Timing, clocks, cells and utilization are the sign-off's figures on the routed block of commit 6c1c592, where the run reached them.
 
 | Figure | Target | Measured |
 | --- | --- | --- |
-| Clock `clk` at SS, 0.63 V, 100 C | 889 ps | met with 24.5 ps of setup slack after routing, by the flow's timing |
-| Clock `ring_clk` | 5.0 ns | met after routing, by the flow's timing |
-| Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,145 |
-| SLVT share of cells | 25% at most | 7.7% after synthesis, 7.9% after routing |
-| Utilization of the L outline | 54% | 55.1% after detailed placement |
-| Static drop per rail | 3% at most | not yet measured |
+| Clock `clk` at SS, 0.63 V, 100 C | 889 ps | met: setup and hold slack non-negative in `func` and `shift` at SS, TT and FF (sign-off `slack`, 36 of 36) |
+| Clock `ring_clk` | 5.0 ns | met (same check) |
+| Port registers from the mean clock arrival | 30 ps at most | 18.3 ps (flow report); sign-off `clocks` passes |
+| Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,145 (69,291 after routing, taps and fill aside) |
+| SLVT share of cells | 25% at most | 8.2% after routing |
+| Utilization of the L outline | 54% at the floorplan | 53.87% at the floorplan |
+| Slot distance of scripted lane registers | 1 um at most | 0.000 um after detailed placement and after routing |
+| Routing | M1 to M7 signals, clean | 0 router violations; sign-off `routing` passes |
+| Static drop per rail | 3% at most | not yet measured (open) |
 | 16x16 CU interval times lanes | 12,800 lane-cycles at most | 12,588 (1,049 cycles at 12 lanes) |
 | 32x32 CU interval times lanes | 102,400 lane-cycles at most | 98,604 (8,217 cycles at 12 lanes) |
 | 16x16 latency less 40, times lanes | 25,600 lane-cycles at most | 23,928 (2,034 cycles at 12 lanes) |
@@ -36,4 +43,6 @@ The team's synthesis, layout, simulation and equivalence tools, with their versi
 make ci
 ```
 
-This runs the bench and the design checks of the sign-off, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed design, and the floorplan check.
+This runs the bench, mutant, coverage and design checks of the sign-off, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed design, and the floorplan check.
+
+`make signoff` builds the block from a clean checkout to GDS and the hand-off views (`build/handoff/`), runs the whole sign-off and then the project's own checks (`make own-checks`, described in `doc/checks.rst`). Only SIGNOFF PASS is signed off.
