@@ -119,7 +119,7 @@ that the macros are clocked with the registers next to them.
      - 133.9 mean, 131.1 to 137.5
      - 80.6 mean, 78.3 to 82.7
 
-The registers on port paths lie within 18.1 ps of their clock's mean
+By the flow's own extraction, the registers on port paths lie within 18.1 ps of their clock's mean
 latency at SS and within 10.8 ps at FF. The worst clock-pin slew is 53.4 ps
 at SS. A top that balances its own tree to the block's should aim its clock
 at the block's pin about 262 ps ahead of its own registers at SS.
@@ -152,3 +152,37 @@ path.
 
 ``scan_en`` is 0 in ``func`` and 1 in ``shift``. The crossings between the
 two clocks are bounded inside the block and need nothing at the top.
+
+Sign-off
+========
+
+The routed block passes sign-off's slack, clocks, electrical, placement,
+routing, macros and grid checks. Its worst slacks, with extracted wires and
+each corner in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ps)
+     - Hold (ps)
+   * - ``func``, SS
+     - 37.2
+     - 12.6
+   * - ``func``, TT
+     - 175.2
+     - 8.6
+   * - ``func``, FF
+     - 242.9
+     - 1.7
+   * - ``shift``, SS
+     - 742.8
+     - 12.6
+   * - ``shift``, FF
+     - 810.3
+     - 1.7
+
+The worst hold paths end on scan inputs of neighbouring flops. The block
+has 69,291 cells in 11,585 um2, 473 mm of signal wire and no router
+violation. The worst clock-pin slew at TT is 38.8 ps, and the port registers
+lie within 20.0 ps of the mean arrival of ``clk`` at SS.
