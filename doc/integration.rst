@@ -119,9 +119,9 @@ that the macros are clocked with the registers next to them.
      - 133.9 mean, 131.1 to 137.5
      - 80.6 mean, 78.3 to 82.7
 
-By the flow's own extraction, the registers on port paths lie within 18.1 ps of their clock's mean
-latency at SS and within 10.8 ps at FF. The worst clock-pin slew is 53.4 ps
-at SS. A top that balances its own tree to the block's should aim its clock
+By the flow's own extraction, the registers on port paths lie within
+18.1 ps of their clock's mean latency at SS and within 10.8 ps at FF. The
+worst clock-pin slew is 53.4 ps at SS. A top that balances its own tree to the block's should aim its clock
 at the block's pin about 262 ps ahead of its own registers at SS.
 
 Budgets
