@@ -13,7 +13,7 @@ The RTL is frozen at 12 lanes (commit d8bb3fe). The block is routed to GDS with 
 
 ## Targets
 
-Throughput and latency are the bench's figures on the RTL (commit d8bb3fe). Timing, clocks, cells and utilization are the sign-off's figures on the routed block of commit 6c1c592, where the run reached them.
+Throughput and latency are the bench's figures on the RTL (commit d8bb3fe). Timing, clocks, cells and utilization are the sign-off's figures on the routed block of commit 6c1c592, and the drop that of commit 7820d2b, where the runs reached them.
 
 | Figure | Target | Measured |
 | --- | --- | --- |
@@ -25,7 +25,7 @@ Throughput and latency are the bench's figures on the RTL (commit d8bb3fe). Timi
 | Utilization of the L outline | 54% at the floorplan | 53.87% at the floorplan |
 | Slot distance of scripted lane registers | 1 um at most | 0.000 um after detailed placement and after routing |
 | Routing | M1 to M7 signals, clean | 0 router violations; sign-off `routing` passes |
-| Static drop per rail | 3% at most | not yet measured (open) |
+| Static drop per rail | 3% at most | 0.61% (4.3 mV) at 72.6 mW with 3.5 mW a macro, on commit 7820d2b; an estimate, since the macro's views are typical-only |
 | 16x16 CU interval times lanes | 12,800 lane-cycles at most | 12,588 (1,049 cycles at 12 lanes) |
 | 32x32 CU interval times lanes | 102,400 lane-cycles at most | 98,604 (8,217 cycles at 12 lanes) |
 | 16x16 latency less 40, times lanes | 25,600 lane-cycles at most | 23,928 (2,034 cycles at 12 lanes) |
