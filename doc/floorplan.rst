@@ -168,7 +168,8 @@ tap in its own row, within the kit's 30 um.
      - 4.32
    * - M8
      - straps in the gaps between M6 straps, joined to M5 through stacked vias
-       with a cut pitch of 0.078 um
+       with a cut pitch of 0.078 um and at most six rows of cuts, so that
+       their M6 pads stay within the 640 nm that the rule deck allows
      - 1.2
      - 8.64
    * - M9

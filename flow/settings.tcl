@@ -87,6 +87,11 @@ set macro_straps {
   M5 {width 0.12 spacing 0.192 pitch 2.16 offset 0.54}
 }
 set cut_pitch_m5_m8 0.078
+
+# a stack's M6 and M7 pads are as tall as its cut array, and the deck allows
+# M6 at most 640 nm in that direction, so a stack under an M8 strap takes
+# six rows of cuts, not the fifteen that the strap's width gives room for
+set stack_rows_m5_m8 6
 set cut_pitch_m8_m9 0.114
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
