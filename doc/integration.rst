@@ -6,8 +6,8 @@ These notes are for the integrator who places the hardened ``tse`` block in
 the chip. The views come from the routed block after its ECO stage, and
 ``make handoff`` writes them to ``build/handoff/``. The figures below are
 those of the netlist of 54,145 cells at 12 lanes, which the layout takes to
-69,291 cells, tap and fill cells aside, with the clock trees, the scan enable
-tree and the hold buffers. Of these, 5,671 (8.2%) are SLVT and the rest LVT.
+70,531 cells, tap and fill cells aside, with the clock trees, the scan enable
+tree and the hold buffers. Of these, 5,181 (7.3%) are SLVT and the rest LVT.
 
 Views
 =====
@@ -112,16 +112,16 @@ that the macros are clocked with the registers next to them.
      - Latency at FF (ps)
    * - ``clk``
      - 889 ps
-     - 262.5 mean, 251.0 to 283.6
-     - 156.7 mean, 147.8 to 169.1
+     - 262.7 mean, 251.4 to 283.8
+     - 156.8 mean, 147.2 to 169.3
    * - ``ring_clk``
      - 5.0 ns
-     - 133.9 mean, 131.1 to 137.5
-     - 80.6 mean, 78.3 to 82.7
+     - 133.6 mean, 130.8 to 137.2
+     - 80.3 mean, 78.2 to 82.5
 
 By the flow's own extraction, the registers on port paths lie within
-18.1 ps of their clock's mean latency at SS and within 10.8 ps at FF. The
-worst clock-pin slew is 53.4 ps at SS. A top that balances its own tree to the block's should aim its clock
+17.8 ps of their clock's mean latency at SS and within 10.6 ps at FF. The
+worst clock-pin slew is 53.2 ps at SS. A top that balances its own tree to the block's should aim its clock
 at the block's pin about 262 ps ahead of its own registers at SS.
 
 Budgets
@@ -156,9 +156,9 @@ two clocks are bounded inside the block and need nothing at the top.
 Sign-off
 ========
 
-The routed block passes sign-off's slack, clocks, electrical, placement,
-routing, macros and grid checks. Its worst slacks, with extracted wires and
-each corner in a session of its own:
+The routed block passes sign-off's slack, clocks, placement, routing, macros
+and grid checks, and every electrical limit. Its worst slacks, with extracted
+wires and each corner in a session of its own:
 
 .. list-table::
    :header-rows: 1
@@ -167,22 +167,22 @@ each corner in a session of its own:
      - Setup (ps)
      - Hold (ps)
    * - ``func``, SS
-     - 37.2
-     - 12.6
+     - 36.1
+     - 22.9
    * - ``func``, TT
-     - 175.2
-     - 8.6
+     - 177.4
+     - 12.8
    * - ``func``, FF
-     - 242.9
-     - 1.7
+     - 242.1
+     - 6.6
    * - ``shift``, SS
-     - 742.8
-     - 12.6
+     - 742.4
+     - 22.9
    * - ``shift``, FF
-     - 810.3
-     - 1.7
+     - 810.1
+     - 6.6
 
 The worst hold paths end on scan inputs of neighbouring flops. The block
-has 69,291 cells in 11,585 um2, 473 mm of signal wire and no router
-violation. The worst clock-pin slew at TT is 38.8 ps, and the port registers
-lie within 20.0 ps of the mean arrival of ``clk`` at SS.
+has 70,531 cells in 11,701 um2, 473 mm of signal wire and no router
+violation. The worst clock-pin slew at TT is 39.3 ps, and the port registers
+lie within 19.8 ps of the mean arrival of ``clk`` at SS.
