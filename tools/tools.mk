@@ -42,5 +42,15 @@ LINT = $(GATESYN) lint --rules chip --top tse --ours tb/ICGx1_ASAP7_75t_L.sv --o
 PNR = $(LAYPNR)
 export PNR
 
+# one layout script in a session of its own: thread count, then the script
+RUN_LAYOUT = $(LAYPNR) -no_splash -exit -threads
+
+# what a stage's stamp records of the tools besides its input files
+SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
+SYNTH_TOOL_VERSION = $(GATESYN) --version
+EQUIV_TOOL_FILES := tools/tools.mk tools/eqcheck/run.sh tools/eqcheck/strip_ports.py
+EQUIV_TOOL_VERSION = $(GATESYN) --version; $(EQCHECK) --version
+LAYOUT_TOOL_VERSION = $(LAYPNR) -version
+
 # layout streaming: the cells' GDS merged into a DEF by a script of the flow
 STREAM_GDS = klayout -zz -r
