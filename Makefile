@@ -27,8 +27,8 @@ define refresh_stamp
 endef
 
 # synthesis
-$(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
-	$(call refresh_stamp,$(GATESYN) --version)
+$(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL_FILES) $(SDC_FILES) $(SYNTH_TOOL_FILES) FORCE
+	$(call refresh_stamp,$(SYNTH_TOOL_VERSION))
 
 $(SYNTH_DIR)/tse.v: $(SYNTH_DIR)/inputs.sha
 	$(SYNTHESIZE) $(FILE_LIST) constraints/func.sdc $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -39,8 +39,8 @@ synth: $(SYNTH_DIR)/tse.v
 # equivalence of the placed netlist, or of another one given, with the RTL
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 
-$(CI_DIR)/equiv.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/tse.v $(FILE_LIST) $(RTL_FILES) tools/tools.mk tools/eqcheck/run.sh tools/eqcheck/strip_ports.py FORCE
-	$(call refresh_stamp,$(GATESYN) --version; $(EQCHECK) --version)
+$(CI_DIR)/equiv.sha: $(EQUIV_NETLIST) $(SYNTH_DIR)/tse.v $(FILE_LIST) $(RTL_FILES) $(EQUIV_TOOL_FILES) FORCE
+	$(call refresh_stamp,$(EQUIV_TOOL_VERSION))
 
 $(CI_DIR)/equiv.pass: $(CI_DIR)/equiv.sha
 	rm -f $@

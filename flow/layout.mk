@@ -20,7 +20,7 @@ LAYOUT_PICTURE ?= doc/layout.png
 # one stage: its script, with the log kept and its tail shown on a failure
 define run_layout
 	@mkdir -p $(FLOW_DIR)/logs
-	$(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	$(RUN_LAYOUT) $(LAYOUT_THREADS) flow/$(1).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 || { tail -40 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|eco|electrical|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
@@ -32,7 +32,7 @@ STAMP_DIR := $(FLOW_DIR)/stamps
 LAYOUT_INPUTS := $(LAYOUT_COMMON) $(LAYOUT_CONSTRAINTS)
 
 $(STAMP_DIR)/%.sha: FORCE
-	$(call refresh_stamp,$(PNR) -version)
+	$(call refresh_stamp,$(LAYOUT_TOOL_VERSION))
 
 $(STAMP_DIR)/1_floorplan.sha: flow/floorplan.tcl $(LAYOUT_NETLIST) $(LAYOUT_INPUTS)
 $(STAMP_DIR)/2_pdn.sha: flow/pdn.tcl $(STAMP_DIR)/1_floorplan.sha $(LAYOUT_INPUTS) | $(FLOW_DIR)/1_floorplan.odb
@@ -42,7 +42,7 @@ $(STAMP_DIR)/5_global_place.sha: flow/global_place.tcl $(STAMP_DIR)/4_slots.sha 
 $(STAMP_DIR)/6_detail_place.sha: flow/detail_place.tcl flow/slot_report.tcl $(STAMP_DIR)/5_global_place.sha $(LAYOUT_INPUTS) \
     | $(FLOW_DIR)/5_global_place.odb
 
-$(STAMP_DIR)/7_cts.sha: flow/cts.tcl flow/stage_report.tcl $(STAMP_DIR)/6_detail_place.sha $(LAYOUT_INPUTS) \
+$(STAMP_DIR)/7_cts.sha: flow/cts.tcl flow/scan_order.tcl flow/stage_report.tcl $(STAMP_DIR)/6_detail_place.sha $(LAYOUT_INPUTS) \
     | $(FLOW_DIR)/6_detail_place.odb
 $(STAMP_DIR)/8_route.sha: flow/route.tcl flow/stage_report.tcl flow/slot_report.tcl $(STAMP_DIR)/7_cts.sha $(LAYOUT_INPUTS) \
     | $(FLOW_DIR)/7_cts.odb
@@ -92,12 +92,12 @@ $(HANDOFF_DIR)/constraints/func.sdc: $(STAMP_DIR)/views.sha
 
 $(HANDOFF_DIR)/tse.lef: $(STAMP_DIR)/views.sha
 	@mkdir -p $(@D)
-	LAYOUT_LEF=$@ $(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/abstract.log; exit 1; }
+	LAYOUT_LEF=$@ $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/abstract.tcl > $(FLOW_DIR)/logs/abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/abstract.log; exit 1; }
 	@grep '^views:' $(FLOW_DIR)/logs/abstract.log
 
 $(VIEW_CORNERS:%=$(HANDOFF_DIR)/tse_%.lib): $(HANDOFF_DIR)/tse_%.lib: $(HANDOFF_DIR)/constraints/func.sdc
 	LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z) LAYOUT_VIEW=$@ LAYOUT_VIEW_SDC=$< \
-	  $(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit flow/timing_view.tcl > $(FLOW_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/view_$*.log; exit 1; }
+	  $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/timing_view.tcl > $(FLOW_DIR)/logs/view_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/view_$*.log; exit 1; }
 	@grep '^views:' $(FLOW_DIR)/logs/view_$*.log
 
 $(HANDOFF_DIR)/tse.v: $(FLOW_DIR)/9_eco.v
@@ -132,7 +132,7 @@ layout-picture: $(LAYOUT_PICTURE)
 # the placed design against the floorplan and scan targets
 $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_floorplan.tcl flow/settings.tcl
 	@rm -f $@
-	LAYOUT_CHECK_DEF=$< $(PNR) -no_splash -threads $(LAYOUT_THREADS) -exit scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || { grep -E '^(FAIL|info)' $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
+	LAYOUT_CHECK_DEF=$< $(RUN_LAYOUT) $(LAYOUT_THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || { grep -E '^(FAIL|info)' $(FLOW_DIR)/logs/check_floorplan.log; exit 1; }
 	@grep -E '^(pass|FAIL|checks)' $(FLOW_DIR)/logs/check_floorplan.log
 	@touch $@
 

@@ -92,7 +92,7 @@ check-slots:
 	for db in $(SLOT_DBS); do \
 	  log=$(CHECK_DIR)/slots/$$(basename $$db .odb).log; \
 	  if [ ! -s $$db ]; then echo "FAIL: no database $$db"; failed=1; continue; fi; \
-	  LAYOUT_SLOT_DB=$$db $(PNR) -no_splash -threads 4 -exit flow/slot_report.tcl > $$log 2>&1; status=$$?; \
+	  LAYOUT_SLOT_DB=$$db $(RUN_LAYOUT) 4 flow/slot_report.tcl > $$log 2>&1; status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q '^slots: [1-9][0-9]* registers, worst' $$log; then \
 	    echo "$$db: $$(grep '^slots:' $$log)"; \
 	  else \
@@ -104,7 +104,7 @@ check-slots:
 check-slvt-util:
 	@mkdir -p $(CHECK_DIR)
 	@echo "slvt-util: $(CHECK_DB)"
-	@CHECK_DB=$(CHECK_DB) $(PNR) -no_splash -threads 4 -exit scripts/slvt_util.tcl > $(CHECK_DIR)/slvt_util.log 2>&1; status=$$?; \
+	@CHECK_DB=$(CHECK_DB) $(RUN_LAYOUT) 4 scripts/slvt_util.tcl > $(CHECK_DIR)/slvt_util.log 2>&1; status=$$?; \
 	  grep -E '^(cells|area|utilization|pass|FAIL):' $(CHECK_DIR)/slvt_util.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^pass: SLVT share' $(CHECK_DIR)/slvt_util.log; then \
 	    echo "FAIL: SLVT share and utilization of $(CHECK_DB), log in $(CHECK_DIR)/slvt_util.log"; exit 1; \
