@@ -203,10 +203,22 @@ Scan
 ====
 
 Every flop is swapped for the scan flop of the same drive after the floorplan,
-and the chains are stitched by location after global placement along a
+and the chains are first stitched by location after global placement along a
 serpentine of 5.4 um bands: eight chains of 1,955 or 1,956 flops on ``clk``
 and one of 122 on ``ring_clk``. No chain ends on a synchronizer's first stage.
-The order is in ``build/flow/scan_chains.tsv``.
+
+Once the clock trees are built, the chains are stitched again in the order of
+a depth-first walk of each clock's tree (``flow/scan_order.tcl``), with the
+same lengths and the same rule at their ends. At each branch point the walk
+takes the nearest branch next, so a chain still runs between neighbours, and
+consecutive flops share their leaf buffer wherever they can: 14,581 of the
+15,754 hops do. A hop between two leaves sees only the skew and derate of the
+buffers below their branch point. With the band order, 1,536 scan inputs
+missed hold at FF before repair and 4,269 lay within the 4 ps margin, and the
+block took 11,640 hold buffers; in tree order, 186 endpoints of all kinds
+needed repair after the tree and the routed block has 1,747 hold buffers
+(runs/004). The order is in ``build/flow/scan_chains.tsv``, which the tree
+stage writes anew.
 
 Check
 =====

@@ -100,8 +100,14 @@ Clocks
 ======
 
 Both clocks enter at the south edge and are propagated in the views. Each
-SRAM clock pin hangs on the register tree through a BUFx12f of its own, so
-that the macros are clocked with the registers next to them.
+SRAM clock pin hangs on the register tree through a BUFx12f of its own. The
+two residual buffers take their data from the ``res_*`` ports, so they are
+port registers and are clocked with the registers next to them. The six plane
+macros hang higher up their branch, on the first net that the clock reaches
+55 ps before the leaf of their nearest register at SS: their inputs need
+50 ps of hold at every corner and had over 130 ps of setup slack, and their
+outputs over 500 ps. After routing they are clocked 49 to 56 ps ahead of the
+register mean at SS and 25 to 32 ps ahead at FF (flow report).
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 
 open_corners 6_detail_place
 set_mode func
@@ -190,32 +191,97 @@ proc leaf_parent {iterm leaves} {
   return $best
 }
 
+# The macros' inputs need 50 ps of hold at every corner and had over 130 ps
+# of setup slack at the slow corner when clocked with their registers, and
+# their outputs over 500 ps. Each macro therefore hangs higher up the branch
+# that clocks its nearest register, on the first net that the clock reaches
+# the lead earlier than that register's leaf buffer, which saves the hold
+# buffers on its inputs and costs only setup slack that they have to spare.
+# A macro written from the ports is a port register, which keeps its place
+# in the port budget, so it stays with its registers.
+proc net_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+      return [pin_arrival $::macro_lead_scene $pin]
+    }
+  }
+  fail "clock net [$net getName] has no driving cell"
+}
+
+proc lead_net {parent} {
+  set target [expr {[net_arrival $parent] - $::macro_clock_lead}]
+  set net $parent
+  while {[net_arrival $net] > $target} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set above [[$driver findITerm A] getNet]
+    if {[llength [$above getBTerms]] > 0} {
+      break
+    }
+    set net $above
+  }
+  return $net
+}
+
+# timing on the tree just built, for the choice of each macro's net
+set ::clock_tree_built 1
+read_modes
+set_mode func
+estimate_parasitics -placement
+
+set port_macros [port_registers]
 set macro_buffer_master [$db findMaster $macro_clock_buffer]
 foreach entry $macro_clocks {
   lassign $entry iterm old_net
   set inst [$iterm getInst]
   set name [string map {. _} [plain_name $inst]]
   set parent [leaf_parent $iterm [ungated_leaves [plain_name [lindex [$old_net getBTerms] 0]]]]
+  if {[plain_name $inst] ni $port_macros} {
+    set parent [lead_net $parent]
+  }
   set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_clock_buffer]
   set net [odb::dbNet_create $block ${name}_clock]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lassign [$iterm getAvgXY] - x y
-  set box [$inst getBBox]
-  set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] - [dbu $macro_halo] : [$box xMax] + [dbu $macro_halo]}]
-  $buffer setLocation $buffer_x $y
+  if {[plain_name $inst] in $port_macros} {
+    # beside the macro's clock pin
+    lassign [$iterm getAvgXY] - x y
+    set box [$inst getBBox]
+    set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] - [dbu $macro_halo] : [$box xMax] + [dbu $macro_halo]}]
+    $buffer setLocation $buffer_x $y
+  } else {
+    # halfway between the driver of the net higher up and the macro's clock
+    # pin, so that the long wire loads neither the registers' branch nor the
+    # macro's own buffer with all of its length
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    foreach driver [$parent getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+      }
+    }
+  }
   $buffer setPlacementStatus PLACED
   puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
 }
+
+# scan chains in the tree's order
+order_scan_chains
+
 global_connect
 detailed_placement
 
 # port budgets against the tree just built
-set ::clock_tree_built 1
-read_modes
-set_mode func
 estimate_parasitics -placement
 report_clock_tree {ss ff}
 

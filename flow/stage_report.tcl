@@ -1,5 +1,13 @@
 # clock latency at each rising-edge register, midway between early and late,
 # by scene: scene -> clock -> pin name -> ps; macros and clock gates are no sinks
+proc pin_arrival {scene pin} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r (-?[\d.]+):(-?[\d.]+)} $text] {
+    return [expr {($early + $late) / 2.0}]
+  }
+  fail "no rising arrival at [get_full_name $pin] in scene $scene"
+}
+
 proc register_latencies {scenes} {
   set found [dict create]
   foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -93,6 +101,22 @@ proc report_clock_tree {scenes} {
         puts [format "clocks: %s %s %d lanes, lane means from %.1f to %.1f ps" $scene $clock \
           [dict size $lane_values] [tcl::mathfunc::min {*}$lane_means] [tcl::mathfunc::max {*}$lane_means]]
       }
+    }
+  }
+
+  # macros against their clock's register mean
+  foreach scene $scenes {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      set inst [$pin instance]
+      if {[get_property $inst ref_name] ne $::macro_cell} {
+        continue
+      }
+      set latency [pin_arrival $scene $pin]
+      with_output_to_variable text [list report_arrival -scene $scene $pin]
+      regexp {\((\S+) \^\)} $text - clock
+      set average [mean [dict values [dict get $latencies $scene $clock]]]
+      puts [format "clocks: %s %s macro %s at %.1f ps, %.1f ps ahead of the register mean" $scene $clock \
+        [get_full_name $inst] $latency [expr {$average - $latency}]]
     }
   }
 

@@ -54,3 +54,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; 420 deck markers (M6.W.2)
      - 69,291 cells after routing
+   * - 004 scan chains in tree order, macros clocked early
+     - (this change)
+     - GDS and own checks
+     - +34.7 (flow)
+     - 0
+     - +7.7 at FF (flow)
+     - 0
+     - 0 router
+     - 60,650 cells after routing
