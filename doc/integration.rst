@@ -5,9 +5,10 @@ Integration notes
 These notes are for the integrator who places the hardened ``tse`` block in
 the chip. The views come from the routed block after its ECO stage, and
 ``make handoff`` writes them to ``build/handoff/``. The figures below are
-those of the netlist of 54,145 cells at 12 lanes, which the layout takes to
-70,531 cells, tap and fill cells aside, with the clock trees, the scan enable
-tree and the hold buffers. Of these, 5,181 (7.3%) are SLVT and the rest LVT.
+those of the netlist of 54,145 cells at 12 lanes, which the layout of
+commit 8deb70f takes to 60,650 cells, tap and fill cells aside, with the
+clock trees, the scan enable tree and 1,747 hold buffers. Of these, 7,265
+(12.0%) are SLVT and the rest LVT.
 
 Views
 =====
@@ -118,16 +119,16 @@ register mean at SS and 25 to 32 ps ahead at FF (flow report).
      - Latency at FF (ps)
    * - ``clk``
      - 889 ps
-     - 262.7 mean, 251.4 to 283.8
-     - 156.8 mean, 147.2 to 169.3
+     - 262.4 mean, 280.9 latest; plane macros 206.5 to 213.1
+     - 156.6 mean, 167.7 latest; plane macros 125.1 to 131.5
    * - ``ring_clk``
      - 5.0 ns
-     - 133.6 mean, 130.8 to 137.2
-     - 80.3 mean, 78.2 to 82.5
+     - 133.5 mean, 130.5 to 137.2
+     - 80.3 mean, 78.4 to 82.5
 
-By the flow's own extraction, the registers on port paths lie within
-17.8 ps of their clock's mean latency at SS and within 10.6 ps at FF. The
-worst clock-pin slew is 53.2 ps at SS. A top that balances its own tree to the block's should aim its clock
+By the flow's own extraction after the ECO stage, the registers on port
+paths lie within 18.4 ps of their clock's mean latency at SS and within
+10.9 ps at FF. The worst clock-pin slew is 53.2 ps at SS. A top that balances its own tree to the block's should aim its clock
 at the block's pin about 262 ps ahead of its own registers at SS.
 
 Budgets
@@ -162,9 +163,10 @@ two clocks are bounded inside the block and need nothing at the top.
 Sign-off
 ========
 
-The routed block passes sign-off's slack, clocks, placement, routing, macros
-and grid checks, and every electrical limit. Its worst slacks, with extracted
-wires and each corner in a session of its own:
+The routed block of commit 8deb70f passed every check of a whole sign-off
+run but the record, whose only miss was an out-of-date row on the open list
+(runs/005). Its worst slacks, with extracted wires and each corner in a
+session of its own:
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +175,27 @@ wires and each corner in a session of its own:
      - Setup (ps)
      - Hold (ps)
    * - ``func``, SS
-     - 36.1
-     - 22.9
+     - 44.4
+     - 25.2
    * - ``func``, TT
-     - 177.4
-     - 12.8
+     - 168.8
+     - 12.9
    * - ``func``, FF
-     - 242.1
-     - 6.6
+     - 237.6
+     - 7.6
    * - ``shift``, SS
-     - 742.4
-     - 22.9
+     - 715.5
+     - 25.2
+   * - ``shift``, TT
+     - 771.4
+     - 12.9
    * - ``shift``, FF
-     - 810.1
-     - 6.6
+     - 801.2
+     - 7.6
 
-The worst hold paths end on scan inputs of neighbouring flops. The block
-has 70,531 cells in 11,701 um2, 473 mm of signal wire and no router
-violation. The worst clock-pin slew at TT is 39.3 ps, and the port registers
-lie within 19.8 ps of the mean arrival of ``clk`` at SS.
+The worst setup path runs from ``res_data[46]`` into ``u_res_buf0``; the
+worst hold path is a scan hop inside the transposer. The block has 60,650
+cells in 10,902 um2, 475 mm of signal wire and no router violation. The worst
+clock-pin slew at TT is 38.9 ps, and the port registers lie within 19.3 ps of
+the mean arrival of ``clk`` at SS. The static drop is 0.65% on VDD (4.6 mV)
+at 72.5 mW at TT, with 3.5 mW a macro.

@@ -55,7 +55,7 @@ means the stage did not reach that figure. Each row names its record.
      - 0 router; 420 deck markers (M6.W.2)
      - 69,291 cells after routing
    * - 004 scan chains in tree order, macros clocked early
-     - (this change)
+     - 8deb70f
      - GDS and own checks
      - +34.7 (flow)
      - 0
@@ -63,3 +63,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router
      - 60,650 cells after routing
+   * - 005 whole sign-off, tree-ordered chains
+     - 8deb70f
+     - GDS, sign-off: 28 pass, record's stale row only
+     - +44.4 (sign-off)
+     - 0
+     - +7.6 at FF (sign-off)
+     - 0
+     - 0 router; no deck marker outside the stock rules
+     - 60,650 cells, 10,902 um2
