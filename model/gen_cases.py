@@ -225,6 +225,20 @@ def case_config():
     case.config(1 << 1, 200, 7, 43)
     case.beats(beats[20:])
     random_cu(case, 16, 30)
+
+    # candidate 15 alone, so that the decision is the cost of position 7 with its secondary
+    # block. Its CUs have bit 8 of X[3][0] set, at QPs where the levels keep an error, since
+    # no other case brings that operand bit to a winner.
+    case.config(1 << 15)
+    for n in (8, 16):
+        while True:
+            qp = case.rng.randint(28, 50)
+            lam = lambda_for(case.rng, qp)
+            residual = realistic(case.rng, n)
+            cu = model.Cu(SIZE_OF[n], qp, lam, 0, residual, 1 << 15)
+            if model.winner(cu) and model.coefficients(cu, 7)[3][0] & 0x100:
+                break
+        case.cu(residual, qp, lam)
     return case
 
 
