@@ -351,7 +351,14 @@ reused for the right half-row.
      - 3072
 
 The row engine starts on row 0 as soon as its words are written and reads
-the residual buffer that the intake is writing. Its reads take the single
+the residual buffer that the intake is writing. To keep clear of the
+transposer's write-out of the previous CU, the RTL starts a CU no earlier
+than (N - 1) x S cycles before the previous CU's last row has drained, which
+takes as many cycles as that CU's size after its last issue. At 12 lanes this
+holds back only an 8x8 CU, by up to 2 cycles after a 16x16 CU and up to 18
+after a 32x32 CU. Within that hold the start cycle, and with it the cycles in
+which ``res_ready`` is low for the row engine's reads, is left to the
+implementation. Decisions and their cycles do not depend on it. Its reads take the single
 port when due (one cycle in 4S) and the intake holds ``res_ready`` low in
 that cycle. The transposer collects four rows and writes each column's word
 to the three plane macros in parallel.

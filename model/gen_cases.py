@@ -353,7 +353,9 @@ def check():
     with tempfile.TemporaryDirectory() as folder:
         generate(folder, quiet=True)
         fresh = sorted(os.listdir(folder))
-        committed = sorted(os.listdir(CASES)) if os.path.isdir(CASES) else []
+        # tests/gen_bench_cases.py writes the bench probe
+        committed = sorted(name for name in os.listdir(CASES) if not name.startswith("bench_probe.")) \
+            if os.path.isdir(CASES) else []
         differ = sorted(set(fresh) ^ set(committed))
         _, mismatch, errors = filecmp.cmpfiles(folder, CASES, sorted(set(fresh) & set(committed)), shallow=False)
         differ += mismatch + errors
