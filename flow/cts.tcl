@@ -191,14 +191,9 @@ proc leaf_parent {iterm leaves} {
   return $best
 }
 
-# The macros' inputs need 50 ps of hold at every corner and had over 130 ps
-# of setup slack at the slow corner when clocked with their registers, and
-# their outputs over 500 ps. Each macro therefore hangs higher up the branch
-# that clocks its nearest register, on the first net that the clock reaches
-# the lead earlier than that register's leaf buffer, which saves the hold
-# buffers on its inputs and costs only setup slack that they have to spare.
-# A macro written from the ports is a port register, which keeps its place
-# in the port budget, so it stays with its registers.
+# The macro inputs need 50 ps of hold and have setup slack to spare, so each
+# macro hangs higher up its branch, about the lead ahead of its registers.
+# The residual buffers are written from ports and stay with their registers.
 proc net_arrival {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -231,7 +226,7 @@ proc lead_net {parent} {
   return $net
 }
 
-# timing on the tree just built, for the choice of each macro's net
+# timing on the new tree
 set ::clock_tree_built 1
 read_modes
 set_mode func
@@ -254,15 +249,13 @@ foreach entry $macro_clocks {
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   if {[plain_name $inst] in $port_macros} {
-    # beside the macro's clock pin
+    # beside the clock pin
     lassign [$iterm getAvgXY] - x y
     set box [$inst getBBox]
     set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] - [dbu $macro_halo] : [$box xMax] + [dbu $macro_halo]}]
     $buffer setLocation $buffer_x $y
   } else {
-    # halfway between the driver of the net higher up and the macro's clock
-    # pin, so that the long wire loads neither the registers' branch nor the
-    # macro's own buffer with all of its length
+    # halfway, to split the long wire between the branch and the buffer
     lassign [$iterm getAvgXY] - pin_x pin_y
     foreach driver [$parent getITerms] {
       if {[$driver isOutputSignal]} {
@@ -275,7 +268,7 @@ foreach entry $macro_clocks {
   puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
 }
 
-# scan chains in the tree's order
+# scan chains in tree order
 order_scan_chains
 
 global_connect

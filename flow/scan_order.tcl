@@ -1,17 +1,8 @@
-# Scan chains in clock-tree order.
-#
-# The chains are first stitched along bands after global placement, which
-# keeps their wires short but lets neighbouring flops hang on different
-# branches of the tree: a hop between two gated branches sees their skew and
-# the on-chip-variation derate of every clock buffer the two paths do not
-# share, and at the fast corner about a third of the hops then missed hold.
-# Once the tree is built, each clock's flops are ordered by a depth-first walk
-# of its tree, so that consecutive flops share their leaf buffer wherever they
-# can and the branch point of any other hop lies as deep as the tree allows.
-# At each branch point the walk takes the nearest unvisited branch next, so a
-# chain still runs between neighbours.
+# The chains are stitched again after the tree, in the order of a depth-first
+# walk of each clock's tree, so that a hop rarely crosses two gated branches.
+# Such hops saw the branches' skew and derate, and most of the hold buffers.
 
-# the clock pins and child nets below a clock net
+# clock pins and child nets
 proc tree_children {net} {
   set flops {}
   set nets {}
@@ -33,7 +24,7 @@ proc tree_children {net} {
   return [list $flops $nets]
 }
 
-# the flops below a net, and their centre, memoised by net
+# flop count and centre below a net
 proc tree_summary {net} {
   set key [$net getId]
   if {[info exists ::tree_summaries($key)]} {
@@ -60,8 +51,7 @@ proc tree_summary {net} {
   return $summary
 }
 
-# depth-first walk from a net: the flops on the net itself first, each the
-# nearest to the last one, then the branches, each the nearest by its centre
+# flops on the net first, then branches, nearest first
 proc tree_walk {net} {
   lassign [tree_children $net] flops nets
   set order {}
@@ -134,7 +124,7 @@ proc order_scan_chains {} {
     }
   }
 
-  # every scan flop once, and no other
+  # every scan flop once
   set listed [dict create]
   foreach entry $chains {
     foreach inst [lindex $entry 1] {
@@ -154,7 +144,7 @@ proc order_scan_chains {} {
     fail "the tree reaches [dict size $listed] scan flops of $flop_count"
   }
 
-  # the old stitch off, the new one on
+  # restitch
   set table [open [file join $::flow_dir scan_chains.tsv] w]
   puts $table "chain\tclock\tposition\tinstance"
   set index 0
@@ -198,7 +188,7 @@ proc order_scan_chains {} {
   close $table
   puts [format "scan: %d of %d hops between flops of one leaf buffer" $shared $hops]
 
-  # buffers that fed only old scan inputs now drive nothing
+  # buffers left without loads
   set removed 1
   set dead 0
   while {$removed} {

@@ -133,7 +133,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# how much earlier than their nearest registers' leaf the macros are clocked, at the slow corner
+# macro clock lead at the slow corner
 set macro_clock_lead 55
 set macro_lead_scene ss
 set clock_max_skew 20

@@ -104,7 +104,7 @@ proc report_clock_tree {scenes} {
     }
   }
 
-  # macros against their clock's register mean
+  # macro latency against the mean
   foreach scene $scenes {
     foreach pin [all_registers -edge_triggered -clock_pins] {
       set inst [$pin instance]
