@@ -165,7 +165,8 @@ Sign-off
 
 The routed block of commit 8deb70f passed every check of a whole sign-off
 run but the record, whose only miss was an out-of-date row on the open list
-(runs/005). Its worst slacks, with extracted wires and each corner in a
+(runs/005). The same layout ended SIGNOFF PASS on commit 43dce33
+(runs/006). Its worst slacks, with extracted wires and each corner in a
 session of its own:
 
 .. list-table::

@@ -72,3 +72,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; no deck marker outside the stock rules
      - 60,650 cells, 10,902 um2
+   * - 006 SIGNOFF PASS
+     - 43dce33
+     - GDS, SIGNOFF PASS (also a1a755e)
+     - +44.4 (sign-off)
+     - 0
+     - +7.6 at FF (sign-off)
+     - 0
+     - 0 router; no deck marker outside the stock rules
+     - 60,650 cells, 10,902 um2

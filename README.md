@@ -11,13 +11,13 @@ The picture shows the routed block of commit 8deb70f, drawn by `make layout-pict
 
 The RTL is frozen at 12 lanes (commit d8bb3fe). The block is routed to GDS with its hand-off views (`make handoff`, described in `doc/integration.rst`).
 
-The whole sign-off run of commit 8deb70f, from a clean clone (`runs/005-whole-signoff.rst`), passed 28 checks in both modes at SS, TT and FF; its only failure was the record, on a row of the open list that had nothing left under it. That run wrote `runs/signoff.csv`, which is committed, and `signoff/pending` is now empty. The block is **not yet signed off**: only a whole run that ends SIGNOFF PASS signs it off, and the run that checks the committed record has not been made on this commit.
+The block is **signed off**: a whole run of `make signoff` from a clean clone of commit 43dce33 ended SIGNOFF PASS (29 checks passed, five not applicable), with the figure record `runs/signoff.csv` held within 2% and every own check passing (`runs/006-signoff-pass.rst`). The same held on commit a1a755e. The open list `signoff/pending` is empty. The layout of both commits is that of 8deb70f, whose recorded run is `runs/005-whole-signoff.rst`.
 
-Checks that the sign-off leaves out or samples: the DRC deck ran on 73 of the die's 361 windows, as the command draws them; the macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence check compares with `scan_en` at 0, and the scan shift is checked by the project's own simulation (`make own-checks`).
+Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them, and two further draws passed too; the macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence check compares with `scan_en` at 0, and the scan shift is checked by the project's own simulation (`make own-checks`).
 
 ## Targets
 
-Throughput and latency are the bench's figures on the RTL (commit d8bb3fe), repeated by the sign-off of 8deb70f. Timing, clocks, cells, drop and utilization are the sign-off's figures on the routed block of commit 8deb70f (`runs/005-whole-signoff.rst`) unless the row says otherwise.
+Throughput and latency are the bench's figures on the RTL (commit d8bb3fe), repeated by the sign-off of 8deb70f. Timing, clocks, cells, drop and utilization are the sign-off's figures on the routed block of commit 8deb70f (`runs/005-whole-signoff.rst`), which the passing runs of a1a755e and 43dce33 repeated, unless the row says otherwise.
 
 | Figure | Target | Measured |
 | --- | --- | --- |
