@@ -99,3 +99,9 @@ max = 25600
 figure = "cu32_latency_lane_cycles"
 value = "(bench_cu32_latency - 40) * bench_lanes"
 max = 204800
+
+# outline fixed at RTL freeze: a 189.54 um square bounding the L at 54%
+# utilization, the notch ceded to the reference cache
+[[goal]]
+figure = "die_area_um2"
+max = 35925.5
