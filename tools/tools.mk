@@ -50,7 +50,11 @@ SYNTH_TOOL_FILES := tools/synth.tcl tools/tools.mk
 SYNTH_TOOL_VERSION = $(GATESYN) --version
 EQUIV_TOOL_FILES := tools/tools.mk tools/eqcheck/run.sh tools/eqcheck/strip_ports.py
 EQUIV_TOOL_VERSION = $(GATESYN) --version; $(EQCHECK) --version
-LAYOUT_TOOL_VERSION = $(LAYPNR) -version
+LAYOUT_TOOL_VERSION = $(LAYPNR) -version; echo $(LAYOUT_HOLD_OPTIONS)
+
+# hold repair pads only the ends that miss the margin; by default it also
+# keeps slack in hand at ends that meet it, which took about 1,000 buffers
+export LAYOUT_HOLD_OPTIONS := -hold_missed_only
 
 # layout streaming: the cells' GDS merged into a DEF by a script of the flow
 STREAM_GDS = klayout -zz -r
