@@ -14,7 +14,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/signoff.mk
 
-.PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff signoff-record clean FORCE
+.PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
 
 all: synth
 
@@ -87,6 +87,11 @@ ci:
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff
 	$(SIGNOFF) --out build/signoff/tse
+	$(MAKE) own-checks
+
+# the release bars, where nothing may stay open, then the own checks
+release: eco gds handoff
+	$(SIGNOFF) --release --out build/signoff/release
 	$(MAKE) own-checks
 
 # the same, writing the run's figures to runs/signoff.csv

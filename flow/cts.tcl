@@ -280,7 +280,7 @@ report_clock_tree {ss ff}
 
 # electrical, setup and hold repair over both corners and both modes
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 global_connect

@@ -53,14 +53,12 @@ set added 0
 set removed 0
 set changed 0
 set touched {}
-# sign-off was seen to read hold about a picosecond worse than this
-# extraction, so ends inside the hold margin are repaired too
 if {$setup_slack < 0 || $hold_slack < $eco_hold_margin || $electrical > 0} {
   remove_fillers
   lassign [snapshot] cells_before nets_before
   global_route -start_incremental
   repair_design
-  repair_timing -setup -hold -hold_margin $eco_hold_margin
+  repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$hold_repair_options
   repair_design
 
   # only new and resized cells move

@@ -24,7 +24,7 @@ define run_layout
 	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|eco|electrical|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture layout-check layout-clean
+.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture hold-report layout-check layout-clean
 
 # a stage runs again when the hashes in its stamp change: those of its
 # scripts, the settings, the constraints and the stamp of the stage before it
@@ -128,6 +128,13 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl flow/settings.tcl
 	LAYOUT_PICTURE_DEF=$< LAYOUT_PICTURE=$@ QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 
 layout-picture: $(LAYOUT_PICTURE)
+
+# hold buffers by class at a stage, the final one unless HOLD_STAGE names another
+HOLD_STAGE ?= 9_eco
+hold-report: $(FLOW_DIR)/$(HOLD_STAGE).odb
+	@mkdir -p $(FLOW_DIR)/reports
+	LAYOUT_HOLD_STAGE=$(HOLD_STAGE) $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_$(HOLD_STAGE).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/hold_$(HOLD_STAGE).log; exit 1; }
+	@grep '^hold:' $(FLOW_DIR)/logs/hold_$(HOLD_STAGE).log
 
 # the placed design against the floorplan and scan targets
 $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_floorplan.tcl flow/settings.tcl

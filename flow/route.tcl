@@ -23,7 +23,7 @@ report_scenes 8_global_route {ss ff shift_ss shift_ff}
 # drive twelve macro pins at 0.40 ns of slew.
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_design
 detailed_placement
 clear_congestion $congestion_file

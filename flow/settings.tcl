@@ -144,7 +144,10 @@ set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_fanout 32
 set scan_enable_trunk_fanout 4
 set case_ports {scan_en 0}
-set hold_margin 4
+# hold margin: flat timing at the top was seen to read a block's hold 4 to 6 ps
+# worse than the block alone, so the block keeps 6 ps at every end
+set hold_margin 6
+set hold_repair_options [setting LAYOUT_HOLD_OPTIONS ""]
 
 # routing, where detailed routing starts only from global routes without
 # overflow and with timing close to met
@@ -152,7 +155,9 @@ set route_setup_floor -10.0
 set route_hold_floor -5.0
 set route_iterations 64
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set eco_hold_margin 2
+# the ECO keeps the hold margin on the extracted wires, plus the picosecond
+# that sign-off was seen to read worse than this extraction
+set eco_hold_margin 7
 
 # the global router keeps back less of each layer than the placer's estimate,
 # and nothing of M6, whose straps already take their tracks out of its capacity
