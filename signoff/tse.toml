@@ -43,3 +43,38 @@ reason = "the shadow is still while its update request is high, and the core loa
 scheme = "qualified"
 from = ["u_ring_core.hold*"]
 reason = "the hold register is still while its capture acknowledge is high, and the ring loads the chain's status part from it only when the synchronized acknowledge rises"
+
+# own checks
+[[fault]]
+name = "scan_out_of_order"
+build = "python3 tests/faults/swap_scan_inputs.py"
+command = "make check-scan-shift"
+says = "the netlist and the chain list differ"
+needs = ["build/flow/9_eco.v"]
+
+[[fault]]
+patch = "tests/faults/busy_without_reset.patch"
+command = "make check-xprop"
+says = "XPROP FAIL"
+needs = ["build/flow/9_eco.v"]
+
+[[fault]]
+name = "lane_register_moved"
+build = "make -f tests/faults/faults.mk fault-move_lane_register"
+command = "make check-slots"
+says = "from their slots"
+needs = ["build/flow/6_detail_place.odb", "build/flow/8_route.odb", "build/flow/9_eco.odb"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "make -f tests/faults/faults.mk fault-swap_to_slvt"
+command = "make check-slvt-util"
+says = "over 25%"
+needs = ["build/flow/9_eco.odb"]
+
+[[fault]]
+name = "shape_in_notch"
+build = "python3 tests/faults/notch_shape.py"
+command = "make check-handoff"
+says = "shapes in the notch"
+needs = ["build/handoff/tse.gds", "build/handoff/tse.lef", "build/handoff/tse.v"]

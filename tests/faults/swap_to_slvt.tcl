@@ -1,0 +1,23 @@
+read_db build/flow/9_eco.odb
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# 10,000 LVT cells to their SLVT twins, about 28% SLVT in all
+set swapped 0
+foreach inst [$block getInsts] {
+  if {$swapped == 10000} {
+    break
+  }
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+    continue
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_SL]
+  if {$twin ne "NULL" && ![$inst isDoNotTouch]} {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+
+write_db build/flow/9_eco.odb
+puts "fault: $swapped cells swapped to SLVT"
