@@ -78,3 +78,25 @@ build = "python3 tests/faults/notch_shape.py"
 command = "make check-handoff"
 says = "shapes in the notch"
 needs = ["build/handoff/tse.gds", "build/handoff/tse.lef", "build/handoff/tse.v"]
+
+# review findings
+[[fault]]
+patch = "tests/faults/macro_ors_writes.patch"
+fails = "bench:run/test=reuse"
+
+[[fault]]
+patch = "tests/faults/admission_without_backlog.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+patch = "tests/faults/ack_held_in_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/discarded_energy_dropped.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+patch = "tests/faults/sync_one_stage.patch"
+build = "make synth && make -f tests/faults/faults.mk fault-link_synthesized"
+fails = "crossings:synchroniser/u_ring.upd_req*"
