@@ -32,7 +32,8 @@ Checks
      - a netlist copy with one flop's SI left open (the simulation saw X on
        chain 3), and a copy in which two flops of chain 3 took each other's
        SI (800 of 4040 bits wrong, the chain 800 flops short). The trace
-       fails on both before the simulation runs.
+       fails on both before the simulation runs. The fault
+       ``scan_out_of_order`` repeats the second on the final netlist.
    * - ``check-xprop``
      - the netlist and the RTL, the kit's cell models, the two models in
        ``tb/`` and ``tests/cases/short``
@@ -44,19 +45,23 @@ Checks
        watched.
      - a netlist copy in which the reset input of the gate ahead of
        ``u_row.u_transposer.set_full[0]`` was tied off, which left the plane
-       macros' ``ce_in`` unknown from the first edge after reset
+       macros' ``ce_in`` unknown from the first edge after reset, and the
+       fault ``busy_without_reset``, an RTL whose intake buffer flags lack
+       their reset
    * - ``check-slots``
      - the databases after detailed placement, routing and the ECO, and
        ``build/flow/slots.tsv``, through ``flow/slot_report.tcl``
      - every lane register lies within 1 um of its slot in each database
-     - a database copy with one accumulator register moved by 2 um
+     - a database copy with one accumulator register moved by 2 um, which
+       the fault ``lane_register_moved`` repeats on the final database
    * - ``check-slvt-util``
      - the final database
      - SLVT cells are at most 25% of the standard cells, taps, fillers and
        decaps left out. The utilization of those cells and the macros over
        the L (the die less the notch blockage) is printed against the 54%
        target.
-     - a database copy with 10,000 LVT cells swapped to SLVT (27.6%)
+     - a database copy with 10,000 LVT cells swapped to SLVT (27.6%), which
+       the fault ``slvt_over_share`` repeats on the final database (28.5%)
    * - ``check-handoff``
      - the GDS, the LEF, the Liberty of the SS, TT and FF corners, the
        netlist and the SDC of both modes
@@ -66,12 +71,28 @@ Checks
        the notch
      - the missing views, an empty Liberty, and a LEF written from the
        placed database as it stands, whose obstructions cover the notch on
-       every layer
+       every layer, and the fault ``shape_in_notch``, a 1 um square of M4
+       obstruction put in the middle of the notch
 
 The notch in the LEF is taken as 40% of its width by 45% of its height at the
 northeast corner, made one row (0.27 um) smaller at its west and south edges,
 since the floorplan rounds each notch edge to its grid. A LEF with polygons
 fails, as the check judges rectangles alone.
+
+Faults
+------
+
+Every check above has a fault in the sign-off configuration, which the
+sign-off's ``faults`` check plants in a copy of the project and its build.
+The check must then fail and print the text given with the fault. A fault is a
+patch or a short script in ``tests/faults``, which damages a built file of the
+copy in place, so no fault needs a new layout. The same list holds a fault for
+each serious finding of the design review table that a testbench run covers
+(the macro model's ORed write, the admission rule without the secondary
+backlog, the ring acknowledges held off in the core reset and the discarded
+quadrant energy), each caught by its run, and a synchronizer cut to one stage,
+which the crossings check finds on the resynthesized netlist. The faults check
+takes about 11 minutes on four threads.
 
 Clock slew
 ----------
