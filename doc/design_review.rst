@@ -158,7 +158,7 @@ run yet on the design as it stands.
      - serious
      - the core acknowledges both requests during ``rst_n``; an update then
        has no effect and a capture loads zero counters; a controller leaves
-       10 ``ring_clk`` cycles after each command
+       the specification's command spacing after each command
      - run ``resets``: an update and a capture during a long ``rst_n``, then
        the configuration and status read back
    * - 19

@@ -277,9 +277,10 @@ handshake is idle.
 * Update and capture in the same cycle start both handshakes, which run
   independently.
 * A command whose handshake is busy is ignored.
-* A handshake ends within 10 ``ring_clk`` cycles when ``clk`` runs at least as
-  fast as ``ring_clk``. A controller waits 10 cycles after a command before
-  the next command or shift.
+* A controller leaves the command spacing of the Orinoco-TSE transform search
+  engine specification (section Command spacing) between a command and the
+  next command or shift, and after a ring reset. It holds when ``clk`` runs at
+  least as fast as ``ring_clk``.
 * While ``ring_rst_n`` is low the commands and shifts are ignored and
   ``ring_so`` is low.
 

@@ -574,11 +574,13 @@ registered copy), and the other two edges cover the synchronizers that
 carry the ring's requests.
 
 ``ring_rst_n`` must be held low for at least 4 ``ring_clk`` cycles. The
-first edge drops both requests. The core sees a request fall within three
-``clk`` cycles and drops its acknowledge, which the ring's synchronizers
-reach within two more ``ring_clk`` edges, so when the reset ends no
-handshake is half done on either side. This assumes ``clk`` runs, at least
-as fast as ``ring_clk``.
+first edge drops both requests, so no request is high when the reset ends.
+An acknowledge that is still high falls within three ``clk`` cycles of that
+edge, and the ring's synchronizers follow within two more ``ring_clk``
+edges. At r = 1 (see Command spacing) that is up to two edges after a reset
+of 4 cycles ends, and a command in those edges is ignored, so a controller
+leaves the command spacing after a ring reset as after a command. This
+assumes ``clk`` runs at least as fast as ``ring_clk``.
 
 Both resets may overlap in any order. After power-up the core's request
 synchronizers hold unknown values until the ring's requests are defined, so
@@ -596,10 +598,85 @@ the acknowledge when the synchronized request falls. ``ring_capture`` works
 alike with its own request: the core copies its counters into the hold
 register and acknowledges, and the ring loads the hold register into the
 chain's status part when the synchronized acknowledge rises. A command that
-arrives while its handshake is still busy is ignored. A handshake ends
-within 10 ``ring_clk`` cycles, so a controller leaves 10 cycles between a
-command and the next command or shift. Each CU takes the active
-configuration when its header is accepted.
+arrives while its handshake is still busy is ignored. Each CU takes the
+active configuration when its header is accepted.
+
+Command spacing
+---------------
+
+A controller leaves at least 12 ``ring_clk`` cycles between a command and
+the next command or shift. With the command sampled at ring edge 0, the next
+one is sampled at edge 13 or later. The spacing holds for every clock ratio
+r = f(``clk``) / f(``ring_clk``) of 1 or more. The slowest ``clk`` allowed
+gives r = 1, as in ``shift`` mode, and ``func`` runs at r = 5.625.
+
+Each handshake crosses the clock boundary four times: request up,
+acknowledge up, request down and acknowledge down. A level launched at a
+ring edge is taken by the core's first synchronizer stage at the next
+``clk`` edge, or one period later when that edge coincides with the ring's
+edge, or falls within the stage's setup and clock-to-output window, and
+misses it. The second stage and the acknowledge register take two more
+edges, so the core applies the update or loads the hold register, and
+changes its acknowledge, at most 3/r ring periods after the launch. In the
+worst alignment the ring's first stage takes the acknowledge at edge
+k = floor(3/r) + 1 after the launch, and its second stage one edge later.
+The request falls at the next edge, and its fall returns the same way.
+
+.. list-table:: Handshake in ring edges after the command, worst alignment
+   :header-rows: 1
+
+   * - Event
+     - Edge
+     - r = 1
+     - 1 < r <= 1.5
+     - 1.5 < r <= 3
+     - r > 3
+   * - Acknowledge taken by the ring's first stage
+     - k
+     - 4
+     - 3
+     - 2
+     - 1
+   * - Synchronized acknowledge rises
+     - k + 1
+     - 5
+     - 4
+     - 3
+     - 2
+   * - Request falls, and a capture loads the status part
+     - k + 2
+     - 6
+     - 5
+     - 4
+     - 3
+   * - Synchronized acknowledge falls, handshake idle
+     - 2k + 3
+     - 11
+     - 9
+     - 7
+     - 5
+   * - First edge at which a command of the same kind starts
+     - 2k + 4
+     - 12
+     - 10
+     - 8
+     - 6
+   * - Margin at edge 13, in ring cycles
+     - 9 - 2k
+     - 1
+     - 3
+     - 5
+     - 7
+
+At r = 1 the worst case needs edges of the two clocks that coincide within
+the synchronizers' window, and once the clocks are equal that alignment
+lasts for the whole handshake. Ten cycles, which put the next command at
+edge 11, are one too few there, and the command is ignored. The figures of
+r = 1 hold for every r above 0.75, so ``shift`` mode keeps its margin when
+its two 10 ns sources differ slightly. A shift after a capture only needs
+the status part loaded at edge k + 2, which leaves 6 cycles at r = 1. The
+testbench's run ``resets`` checks the spacing at r = 1 with coincident edges
+and at two random phases.
 
 Modes
 -----
