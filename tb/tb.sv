@@ -6,11 +6,12 @@ module tb;
   localparam int RECORD_SLOTS = 1 << 18;
   localparam int DECISION_SLOTS = 1 << 16;
   localparam int STALL_LIMIT = 40000;
+  localparam int RING_START_PS = 1700;
   localparam int RING_HALF_PS = 2500;
   localparam int RING_DRIVE_PS = 1250;
   localparam int CONTROL_PS = 100;
   localparam int DRIVE_PS = 200;
-  localparam int RING_COMMAND_WAIT = 10;
+  localparam int RING_COMMAND_WAIT = 12;
   localparam int CHAIN_BITS = 74;
   localparam int CAPTURE_SHIFTS = RING_COMMAND_WAIT + 1 + CHAIN_BITS;
   localparam logic [41:0] SETTINGS_DEFAULT = {8'd43, 8'd43, 8'd43, 18'h3ffff};
@@ -125,26 +126,45 @@ module tb;
   // clocks
   real period_ns = 0.889;
   int clk_period_ps = 889;
+  int clk_align_ps = -1;
 
-  initial begin : core_clock
+  // One process drives both clocks, so that edges that coincide are one event and each
+  // domain samples the other's registers before they change, as a synchronizer's first
+  // stage does when it misses. A new alignment stretches one low phase of clk, so that
+  // its next rising edge lands exactly clk_align_ps after a rising edge of ring_clk.
+  initial begin : clocks
+    longint now_ps;
+    longint next_ps;
+    longint clk_toggle_ps;
+    longint ring_toggle_ps;
+    longint ring_edges;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       clk_period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     end
+    now_ps = 0;
+    clk_toggle_ps = clk_period_ps - clk_period_ps / 2;
+    ring_toggle_ps = RING_START_PS;
     forever begin
-      #((clk_period_ps - clk_period_ps / 2) * 1ps);
-      clk = 1'b1;
-      #((clk_period_ps / 2) * 1ps);
-      clk = 1'b0;
-    end
-  end
-
-  initial begin : ring_clock
-    #(1700ps);
-    forever begin
-      ring_clk = 1'b1;
-      #(RING_HALF_PS * 1ps);
-      ring_clk = 1'b0;
-      #(RING_HALF_PS * 1ps);
+      next_ps = clk_toggle_ps < ring_toggle_ps ? clk_toggle_ps : ring_toggle_ps;
+      #((next_ps - now_ps) * 1ps);
+      now_ps = next_ps;
+      if (ring_toggle_ps == now_ps) begin
+        ring_clk = !ring_clk;
+        ring_toggle_ps += RING_HALF_PS;
+      end
+      if (clk_toggle_ps == now_ps) begin
+        clk = !clk;
+        if (clk) begin
+          clk_toggle_ps += clk_period_ps / 2;
+        end else if (clk_align_ps >= 0) begin
+          next_ps = now_ps + clk_period_ps - clk_period_ps / 2 - RING_START_PS - clk_align_ps;
+          ring_edges = (next_ps + 2 * RING_HALF_PS - 1) / (2 * RING_HALF_PS);
+          clk_toggle_ps = RING_START_PS + clk_align_ps + ring_edges * 2 * RING_HALF_PS;
+          clk_align_ps = -1;
+        end else begin
+          clk_toggle_ps += clk_period_ps - clk_period_ps / 2;
+        end
+      end
     end
   end
 
@@ -173,6 +193,7 @@ module tb;
   int unsigned ready_state = 32'h0bad_cafe;
   int unsigned test_state = 32'h5eed_0001;
   int max_failures = 1;
+  int command_wait = RING_COMMAND_WAIT;
   int failures = 0;
   longint watchdog_cycles = 3000000;
 
@@ -741,7 +762,7 @@ module tb;
     ring_align();
     ring_update = 1'b0;
     ring_capture = 1'b0;
-    ring_wait(RING_COMMAND_WAIT);
+    ring_wait(command_wait);
     if (capture) begin
       chain_model[31:0] = {errors_seen[15:0], decisions_seen[15:0]};
       if (core_resets == resets_before && decisions_seen == decisions_before && errors_seen == errors_before) begin
@@ -865,7 +886,7 @@ module tb;
     $display("config: a capture with a shift in every cycle loaded the status part at edge %0d", load_edge);
     chain_model = after;
     chain_known = '1;
-    ring_wait(RING_COMMAND_WAIT);
+    ring_wait(command_wait);
     ring_shift_in(chain_model);
   endtask
 
@@ -1022,7 +1043,7 @@ module tb;
     end
     chain_model = CHAIN_DEFAULT;
     chain_known = '1;
-    ring_wait(RING_COMMAND_WAIT);
+    ring_wait(command_wait);
   endtask
 
   task automatic both_resets(input int variant);
@@ -1047,7 +1068,98 @@ module tb;
         end
       end
     join
-    ring_wait(RING_COMMAND_WAIT);
+    ring_wait(command_wait);
+  endtask
+
+  task automatic align_clock(input int period_ps, input int offset_ps);
+    clk_period_ps = period_ps;
+    clk_align_ps = offset_ps;
+    clk_wait(3);
+    $display("resets: clk at %0d ps, each rising edge %0d ps after one of ring_clk", period_ps, offset_ps);
+  endtask
+
+  // Two updates at the spacing, the first one inside a core reset, so that only the
+  // second can leave the settings. Then two captures at the spacing, with the probe's
+  // held decision taken between them, so that only the second reads the new count.
+  task automatic check_command_spacing(input int unit, input logic [41:0] settings, input logic [63:0] expected,
+                                       input logic [63:0] reset_expected);
+    logic [73:0] word;
+    logic [73:0] read;
+    logic [31:0] status_before;
+    logic so;
+    int failures_before;
+
+    wait_idle();
+    failures_before = failures;
+    ring_align();
+    ring_shift_in({settings, 32'h0});
+
+    // update pair
+    clk_step();
+    rst_n = 1'b0;
+    clk_wait(2);
+    ring_align();
+    ring_update = 1'b1;
+    ring_align();
+    ring_update = 1'b0;
+    fork
+      begin
+        ring_wait(command_wait);
+        ring_update = 1'b1;
+        ring_align();
+        ring_update = 1'b0;
+      end
+      begin
+        repeat (command_wait / 2) @(posedge ring_clk);
+        clk_step();
+        rst_n = 1'b1;
+      end
+    join
+    ring_wait(command_wait);
+
+    // capture pair around a held decision
+    set_ready(0);
+    append_unit(unit, 0, 1'b1, expected, reset_expected, 1'b1);
+    wait_event(4, 20000);
+    if (!offer_open) fail("the probe decision was not offered within 20000 cycles");
+    status_before = {errors_seen[15:0], decisions_seen[15:0]};
+    ring_align();
+    ring_capture = 1'b1;
+    ring_align();
+    ring_capture = 1'b0;
+    ring_wait(command_wait / 2);
+    set_ready(100);
+    ring_wait(command_wait - command_wait / 2);
+    ring_capture = 1'b1;
+    ring_align();
+    ring_capture = 1'b0;
+    ring_wait(command_wait);
+    if (decisions_seen[15:0] != status_before[15:0] + 16'd1) begin
+      fail("the held probe decision was not taken between the two captures");
+    end
+    if (probe_took_alternative) begin
+      fail($sformatf("the second of two updates %0d ring cycles apart was ignored: the probe decided with the defaults",
+                     command_wait + 1));
+    end
+
+    // read-back
+    word = {settings, errors_seen[15:0], decisions_seen[15:0]};
+    for (int i = 0; i < CHAIN_BITS; i++) begin
+      ring_shift_bit(word[i], so);
+      read[i] = so;
+    end
+    if (read[31:0] === status_before) begin
+      fail($sformatf("the second of two captures %0d ring cycles apart was ignored: it read %0d decisions, not %0d",
+                     command_wait + 1, status_before[15:0], decisions_seen));
+    end else if (read !== word) begin
+      fail($sformatf("ring read back %s (%019h) after two captures, expected %s (%019h)", chain_fields(read), read,
+                     chain_fields(word), word));
+    end
+    chain_model = word;
+    chain_known = '1;
+    if (failures == failures_before) begin
+      $display("resets: two updates and two captures %0d ring cycles apart took effect", command_wait + 1);
+    end
   endtask
 
   task automatic test_resets();
@@ -1165,6 +1277,13 @@ module tb;
     feed_enable = 1'b0;
     wait_idle();
     check_status();
+
+    // clk as slow as ring_clk, with coincident edges first, the worst alignment
+    for (int i = 0; i < 3; i++) begin
+      align_clock(2 * RING_HALF_PS, i == 0 ? 0 : test_below(2 * RING_HALF_PS));
+      check_command_spacing(probe_unit, settings[i % 2], i % 2 == 0 ? probe_old : probe_new, probe_default);
+    end
+    check_status();
   endtask
 
   initial begin : run_test
@@ -1176,12 +1295,13 @@ module tb;
       test_state = next_random(32'h5eed_0001 ^ (seed * 32'hc2b2_ae35));
     end
     void'($value$plusargs("max_failures=%d", max_failures));
+    void'($value$plusargs("command_wait=%d", command_wait));
     void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
     void'($value$plusargs("valid_percent=%d", valid_percent));
     void'($value$plusargs("ready_percent=%d", ready_percent));
     void'($value$plusargs("stall_cycles=%d", stall_cycles));
-    $display("test %s, seed %0d, clk %0d ps, ring_clk %0d ps, %0d lanes", test_name, seed, clk_period_ps,
-             2 * RING_HALF_PS, LANES);
+    $display("test %s, seed %0d, clk %0d ps, ring_clk %0d ps, %0d lanes, %0d ring cycles after a command", test_name,
+             seed, clk_period_ps, 2 * RING_HALF_PS, LANES, command_wait);
 
     // both resets from the start, overlapping
     fork
