@@ -2,9 +2,9 @@
 Design review table
 =====================
 
-The plan was reviewed before design work by engineers outside it, who worked
-concrete cases through the requirements and the plan, and a second reading of
-the plan added cases 15 to 19. Every row below gives the failing case, its
+Before design work, concrete cases were worked through the requirements and
+the plan, and the plan was fixed where a case failed. A second set of cases,
+worked later against the plan as fixed, added rows 15 to 19. Every row below gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 "Open" in the last column means that the covering test or run has not been
 run yet on the design as it stands.
