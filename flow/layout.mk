@@ -24,7 +24,8 @@ define run_layout
 	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|eco|electrical|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture hold-report layout-check layout-clean
+.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture hold-report layout-check layout-clean \
+    integration-report
 
 # a stage runs again when the hashes in its stamp change: those of its
 # scripts, the settings, the constraints and the stamp of the stage before it
@@ -135,6 +136,26 @@ hold-report: $(FLOW_DIR)/$(HOLD_STAGE).odb
 	@mkdir -p $(FLOW_DIR)/reports
 	LAYOUT_HOLD_STAGE=$(HOLD_STAGE) $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/hold_report.tcl > $(FLOW_DIR)/logs/hold_$(HOLD_STAGE).log 2>&1 || { tail -20 $(FLOW_DIR)/logs/hold_$(HOLD_STAGE).log; exit 1; }
 	@grep '^hold:' $(FLOW_DIR)/logs/hold_$(HOLD_STAGE).log
+
+# figures for the integration notes, one session a corner, since with
+# several corners loaded the fast scenes take slow delays. The latency is read
+# from the bench's log, so the bench runs first.
+INTEGRATION_REPORT := $(FLOW_DIR)/reports/integration.txt
+INTEGRATION_CORNERS := tt ss ff
+
+$(INTEGRATION_REPORT): flow/integration_report.tcl $(FLOW_DIR)/9_eco.odb $(FLOW_DIR)/9_eco.spef $(FLOW_DIR)/scan_chains.tsv \
+    runs/signoff.csv $(LAYOUT_COMMON) | bench
+	@rm -f $@ $(INTEGRATION_CORNERS:%=$(FLOW_DIR)/reports/integration_%.txt)
+	@for corner in $(INTEGRATION_CORNERS); do \
+	  log=$(FLOW_DIR)/logs/integration_$$corner.log; \
+	  LAYOUT_CORNER=$$corner INTEGRATION_PART=$(FLOW_DIR)/reports/integration_$$corner.txt \
+	    $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/integration_report.tcl > $$log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $$log || tail -5 $$log; echo "FAIL: integration report at $$corner, log in $$log"; exit 1; }; \
+	done
+	@for corner in $(INTEGRATION_CORNERS); do echo "# $$corner"; cat $(FLOW_DIR)/reports/integration_$$corner.txt; done > $@
+	@echo "integration: $$(wc -l < $@) lines in $@"
+
+integration-report: $(INTEGRATION_REPORT)
 
 # the placed design against the floorplan and scan targets
 $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_floorplan.tcl flow/settings.tcl
