@@ -200,3 +200,338 @@ cells in 10,902 um2, 475 mm of signal wire and no router violation. The worst
 clock-pin slew at TT is 38.9 ps, and the port registers lie within 19.3 ps of
 the mean arrival of ``clk`` at SS. The static drop is 0.65% on VDD (4.6 mV)
 at 72.5 mW at TT, with 3.5 mW a macro.
+
+Figures of the routed block
+===========================
+
+The tables from here on hold the figures of ``make integration-report`` on
+the routed database of commit 8deb70f, which ended SIGNOFF PASS in runs/006.
+The target reads the final database and writes
+``build/flow/reports/integration.txt``, one line a figure, so that the tables
+can be brought to the next layout from that file. Timing is read at one
+corner a session with the flow's own extraction, which puts the worst setup
+slack at SS at +35.3 ps where the sign-off reads +44.4 ps. Rows marked
+sign-off are taken from the run record.
+
+Orientation
+-----------
+
+The block has 702 rows of 0.27 um running east to west, with a VSS rail on
+both its bottom and its top edge, and the kit's site is symmetric in y. A
+flip therefore keeps every row legal and the rails of one net at each edge,
+and the block may be placed R0, MX, MY or R180 with its lower left corner on
+a row boundary of the top that carries VSS. A rotation by 90 degrees turns
+the rows upright and is not allowed. Spans run from the first to the last
+pin centre, in um from the lower left corner of the placed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Notch
+     - ``res_*`` (M4)
+     - ``dec_*`` (M5)
+     - ``ring_*`` (M5)
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_*`` (M5)
+   * - R0
+     - northeast, (113.724, 104.22) to (189.54, 189.54)
+     - west, 106.38 to 139.98
+     - south, 110.46 to 181.40
+     - south, 23.87 to 63.28
+     - south, 76.38 to 101.77
+   * - MY
+     - northwest, (0, 104.22) to (75.816, 189.54)
+     - east, 106.38 to 139.98
+     - south, 8.14 to 79.08
+     - south, 126.26 to 165.67
+     - south, 87.77 to 113.16
+   * - MX
+     - southeast, (113.724, 0) to (189.54, 85.32)
+     - west, 49.56 to 83.16
+     - north, 110.46 to 181.40
+     - north, 23.87 to 63.28
+     - north, 76.38 to 101.77
+   * - R180
+     - southwest, (0, 0) to (75.816, 85.32)
+     - east, 49.56 to 83.16
+     - north, 8.14 to 79.08
+     - north, 126.26 to 165.67
+     - north, 87.77 to 113.16
+
+Within the middle group the clocks come first from the west in R0 (76.38
+and 77.53), then the resets (78.68 and 79.84), then the scan ports (80.99 to
+101.77). The pins lie on a 0.048 um pitch. Along the south or north edge
+they are at x = 0.012 + 0.048 k in R0 and MX and at 0.024 + 0.048 k in MY and
+R180, and the ``res_*`` pins are at y = 0.012 + 0.048 k in R0 and MY and at
+0.024 + 0.048 k in MX and R180. Copies in different orientations therefore
+need origins that differ by 0.012 um, modulo 0.048 um, to meet one set of
+top tracks.
+
+Supply
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - M9 pins, VDD and VSS
+     - 18 each, 1.2 um wide, pitch 10.8 um; 8 VDD and 7 VSS pins east of
+       the notch end at y = 103.22 um (one VDD pin at 103.456 um)
+     - report
+   * - M9 pin centres, R0 and MX
+     - VSS at x = 2.0 + 10.8 k um, VDD at 4.8 + 10.8 k um
+     - report
+   * - M9 pin centres, MY and R180
+     - VDD at x = 1.14 + 10.8 k um, VSS at 3.94 + 10.8 k um
+     - report
+   * - Power at TT on the workload run
+     - 72.5 mW a block, 1.16 W for sixteen, 3.5 mW of it a macro
+     - sign-off (runs/006)
+   * - Leakage at TT
+     - 1.17 mW a block, of which 1.03 mW in the macros; 18.7 mW for sixteen
+     - report
+   * - Leakage at SS
+     - 2.17 mW a block, of which 1.03 mW in the macros; 34.7 mW for sixteen
+     - report
+   * - Static drop inside the block, from its M9 pins
+     - 0.65% on VDD (4.6 mV) and 0.54% on VSS
+     - sign-off (runs/005, repeated in runs/006)
+
+The specification allows a static drop of 3% per rail. The block takes 0.65%
+of it on VDD and 0.54% on VSS, so the top's grid and bumps down to the
+block's M9 pins may drop at most 2.35% on VDD and 2.46% on VSS.
+
+Scan and resets
+---------------
+
+Each chain runs from its ``scan_in`` port to its ``scan_out`` port of the
+same index, in the order of ``build/flow/scan_chains.tsv``. The scan flops
+have only an inverted output, so a chain may invert, which the project's
+scan shift check (``make own-checks``) takes into account. Scan shifts with
+``scan_en`` at 1 and both clocks at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 6
+     - ``clk``
+     - 1,955 each
+     - ``scan_in[0]`` to ``scan_out[0]``, and so on to ``scan_in[6]`` to
+       ``scan_out[6]``
+   * - 7
+     - ``clk``
+     - 1,956
+     - ``scan_in[7]`` to ``scan_out[7]``
+   * - 8
+     - ``ring_clk``
+     - 122
+     - ``scan_in[8]`` to ``scan_out[8]``
+
+The resets, their minimum lengths and their order are those of the
+specification (Clocks, resets and modes, Minimum reset lengths):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Held low at least
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 4 cycles, with ``clk`` running at least as fast
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles
+
+After power-up ``ring_rst_n`` must have seen one ``ring_clk`` edge, and
+``clk`` three more edges, before ``rst_n`` is first released. Otherwise the
+two resets may overlap in any order.
+
+Hold margin
+-----------
+
+Flat timing at a top can read hold inside a block 4 to 6 ps worse than the
+block's own timing. The block keeps the following at FF, after the 8 ps of
+hold uncertainty in its constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode at FF
+     - Worst hold (ps)
+     - Left after 4 to 6 ps (ps)
+     - Path
+   * - ``func``
+     - 7.7 (sign-off 7.6)
+     - 1.7 to 3.7 (sign-off 1.6 to 3.6)
+     - scan hop ``u_row.u_transposer.bank[0].block[7].value[25]`` to
+       ``value[9]``
+   * - ``shift``
+     - 7.7 (sign-off 7.6)
+     - 1.7 to 3.7 (sign-off 1.6 to 3.6)
+     - the same hop
+
+Known risks
+-----------
+
+The specification's budgets name four places where the block could miss its
+clock or its latency. The slacks are setup slacks at SS.
+
+.. list-table:: Accumulator add-and-clear loop
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Path or extent
+   * - Row lanes, accumulator to accumulator
+     - +164.7 ps
+     - ``u_row.lane[10].u_lane.accumulator[0][1]`` to ``accumulator[3][20]``
+   * - Row lanes, every path into an accumulator
+     - +75.4 ps
+     - ``u_row.lane[6].u_lane.product_clear`` to ``accumulator[1][15]``
+   * - Column lanes, accumulator to accumulator
+     - +158.4 ps
+     - ``u_col.group[1].lane[0].u_lane.accumulator[0]`` to
+       ``accumulator[26]``
+   * - Column lanes, every path into an accumulator
+     - +75.9 ps
+     - ``u_col.group[2].u_group.product_first`` to
+       ``u_col.group[2].lane[2].u_lane.accumulator[26]``
+   * - Largest row lane slice, accumulators and their fan-in cone
+     - 10.9 x 68.8 um
+     - ``u_row.lane[11]``, (99.9, 113.4) to (110.8, 182.2)
+   * - Largest column lane slice
+     - 118.2 x 14.0 um
+     - ``u_col.group[2].lane[3]``, (11.1, 10.8) to (129.3, 24.8)
+
+.. list-table:: Broadcast residual, operand and kernel word
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Loads a register, at most
+     - Loads on its own net
+     - Buffer levels
+     - Worst slack and end
+   * - ``u_row.group_residual``
+     - 33
+     - 51
+     - 23
+     - 3
+     - +52.3 ps at ``u_row.lane[1].u_lane.product[16]``
+   * - ``u_row.group_word``
+     - 96
+     - 37
+     - 17
+     - 2
+     - +46.8 ps at ``u_row.lane[10].u_lane.product[15]``
+   * - ``u_col.group[*].u_group.operand``
+     - 48
+     - 58
+     - 15
+     - 3
+     - +60.1 ps at ``u_col.group[2].lane[3].u_lane.product[16]``
+   * - ``u_col.group[*].u_group.kernel``
+     - 96
+     - 47
+     - 27
+     - 3
+     - +49.8 ps at ``u_col.group[2].lane[3].u_lane.product[16]``
+
+.. list-table:: Transpose reads, macro to capture register
+   :header-rows: 1
+
+   * - Macro
+     - Access (ps)
+     - Then to the capture register (ps)
+     - Longest read net (um)
+     - Worst slack (ps)
+   * - ``u_plane_a0``
+     - 239.8
+     - 13.0
+     - 78.1
+     - +615.0
+   * - ``u_plane_b0``
+     - 239.8
+     - 8.1
+     - 61.3
+     - +613.9
+   * - ``u_plane_c0``
+     - 239.8
+     - 1.0
+     - 16.9
+     - +626.8
+   * - ``u_plane_a1``
+     - 239.8
+     - 1.3
+     - 30.9
+     - +627.0
+   * - ``u_plane_b1``
+     - 239.8
+     - 0.9
+     - 21.6
+     - +636.9
+   * - ``u_plane_c1``, under the notch
+     - 239.8
+     - 2.2
+     - 34.8
+     - +634.8
+   * - ``u_res_buf0``, ``u_res_buf1``
+     - 239.8
+     - 0.8, 1.1
+     - 18.6, 22.8
+     - +575.9, +557.9
+
+The access is the macro's 218 ps with its 10% derate. The capture registers
+of the planes feed the column engine's operand streams across the bar, with
+104.8 um of wire on the worst such path, at +508.4 ps
+(``u_col.capture_set[1].capture_plane[2].word[50]`` to
+``u_col.stream[0].parity[0].word[50]``).
+
+.. list-table:: Decision latency, from the last residual beat
+   :header-rows: 1
+
+   * - CU
+     - Worst case of the bench (cycles)
+     - Limit (cycles)
+   * - 8x8
+     - 740
+     - none
+   * - 16x16
+     - 2,034
+     - 2,173
+   * - 32x32
+     - 12,089
+     - 17,106
+
+The latency is the ``latency`` run of the bench on the RTL at 12 lanes (``make
+bench``), which the routed block keeps cycle for cycle since it meets its
+clock. The limit is the specification's, twice the bound plus 40 cycles.
+
+Estimates
+---------
+
+The macro's Liberty view is characterized at 0.7 V and 25 C only, and every
+corner reads it. These figures rest on it and are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - What the view gives
+   * - Macro reads and the slack of every path from a macro
+     - the 218 ps access at every corner, with a 10% derate both ways
+   * - Paths into a macro, among them the worst setup path (``res_data[46]``
+       to ``u_res_buf0``) and the hold at the macro inputs
+     - the macro's setup of 50 ps and hold of 50 ps at every corner
+   * - Leakage
+     - 1.03 mW in the macros at every corner, most of the block's leakage
+       at TT and FF
+   * - Power and static drop
+     - 3.5 mW a macro on the workload run, and the drop that follows from it
