@@ -9,14 +9,19 @@ CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
 CHECK_RTL ?= $(RTL_FILES)
 SLOT_DBS ?= $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/9_eco.odb
 
-# hand-off views, with the placed netlist, the source constraints and the
-# flow's GDS standing in until the views land
+# hand-off views, all from build/handoff: a missing one fails
 HANDOFF_DIR ?= build/handoff
-HANDOFF_GDS ?= $(firstword $(wildcard $(HANDOFF_DIR)/tse.gds) $(FLOW_DIR)/tse.gds)
+HANDOFF_ODB ?= $(HANDOFF_DIR)/tse.odb
+HANDOFF_DEF ?= $(HANDOFF_DIR)/tse.def
+HANDOFF_GDS ?= $(HANDOFF_DIR)/tse.gds
 HANDOFF_LEF ?= $(HANDOFF_DIR)/tse.lef
-HANDOFF_LIBERTY ?= $(foreach corner,ss tt ff,$(HANDOFF_DIR)/tse_$(corner).lib)
-HANDOFF_NETLIST ?= $(firstword $(wildcard $(HANDOFF_DIR)/tse.v) $(CHECK_NETLIST))
-HANDOFF_SDC ?= $(if $(wildcard $(HANDOFF_DIR)/tse_func.sdc),$(HANDOFF_DIR)/tse_func.sdc $(HANDOFF_DIR)/tse_shift.sdc,constraints/func.sdc constraints/shift.sdc)
+HANDOFF_OVERLAP ?= $(HANDOFF_DIR)/tse_overlap.lef
+HANDOFF_LIBERTY ?= $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tse_$(corner).lib)
+HANDOFF_NETLIST ?= $(HANDOFF_DIR)/tse.v
+HANDOFF_SDC ?= $(HANDOFF_DIR)/tse_func.sdc $(HANDOFF_DIR)/tse_shift.sdc
+HANDOFF_SPEF ?= $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/tse_$(corner).spef)
+HANDOFF_SLOTS ?= $(HANDOFF_DIR)/tse_slots.tsv
+HANDOFF_MANIFEST ?= $(HANDOFF_DIR)/MANIFEST.tsv
 
 # the kit models its cells in RVT only; a Vt changes no function, so copies
 # renamed to the LVT and SLVT names stand in for those
@@ -50,7 +55,7 @@ define need_inputs
 	@test -s "$(CHECK_NETLIST)" || { echo "FAIL: no netlist $(CHECK_NETLIST)"; exit 1; }
 endef
 
-.PHONY: own-checks check-scan-shift check-xprop check-slots check-slvt-util check-handoff
+.PHONY: own-checks check-scan-shift check-xprop check-slots check-slvt-util check-handoff check-notch
 
 OWN_CHECKS := check-scan-shift check-xprop check-slots check-slvt-util check-handoff
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
@@ -110,6 +115,24 @@ check-slvt-util:
 	    echo "FAIL: SLVT share and utilization of $(CHECK_DB), log in $(CHECK_DIR)/slvt_util.log"; exit 1; \
 	  fi
 
+# the views' kinds and manifest, then the notch as the top reads the abstract;
+# both run, so that a failure of the first hides nothing of the second
 check-handoff:
-	python3 scripts/handoff.py --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) --liberty $(HANDOFF_LIBERTY) \
-	  --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_SDC)
+	@status=0; \
+	python3 scripts/handoff.py --odb $(HANDOFF_ODB) --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) --lef $(HANDOFF_LEF) \
+	  --overlap $(HANDOFF_OVERLAP) --liberty $(HANDOFF_LIBERTY) --netlist $(HANDOFF_NETLIST) --sdc $(HANDOFF_SDC) \
+	  --spef $(HANDOFF_SPEF) --slots $(HANDOFF_SLOTS) --manifest $(HANDOFF_MANIFEST) || status=1; \
+	$(MAKE) --no-print-directory -f $(TOP_MAKEFILE) check-notch || status=1; \
+	exit $$status
+
+# the block at the origin of a small top: a macro that fills the notch passes
+# the placement check, and one a site or a row into the L fails it
+check-notch:
+	@mkdir -p $(CHECK_DIR)/notch
+	@NOTCH_LEF=$(HANDOFF_LEF) NOTCH_TECH_LEF=$(HANDOFF_OVERLAP) NOTCH_DIR=$(CHECK_DIR)/notch \
+	  $(RUN_LAYOUT) 4 scripts/notch_check.tcl > $(CHECK_DIR)/notch/notch.log 2>&1; status=$$?; \
+	  grep -E '^(notch|pass|FAIL)' $(CHECK_DIR)/notch/notch.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^notch: [0-9]* checks passed' $(CHECK_DIR)/notch/notch.log; then \
+	    grep -q '^FAIL' $(CHECK_DIR)/notch/notch.log || tail -5 $(CHECK_DIR)/notch/notch.log; \
+	    echo "FAIL: notch check of $(HANDOFF_LEF), log in $(CHECK_DIR)/notch/notch.log"; exit 1; \
+	  fi
