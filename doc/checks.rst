@@ -63,21 +63,126 @@ Checks
      - a database copy with 10,000 LVT cells swapped to SLVT (27.6%), which
        the fault ``slvt_over_share`` repeats on the final database (28.5%)
    * - ``check-handoff``
-     - the GDS, the LEF, the Liberty of the SS, TT and FF corners, the
-       netlist and the SDC of both modes
-     - each exists and is not empty, the GDS starts with a GDSII header, the
-       Liberty holds the cell ``tse``, the netlist the module ``tse`` and each
-       SDC a clock or a sourced file, and no LEF pin or obstruction lies in
-       the notch
-     - the missing views, an empty Liberty, and a LEF written from the
-       placed database as it stands, whose obstructions cover the notch on
-       every layer, and the fault ``shape_in_notch``, a 1 um square of M4
-       obstruction put in the middle of the notch
+     - every view in ``build/handoff`` and its ``MANIFEST.tsv``
+     - each view exists, is not empty and parses as its kind (below), every
+       manifest entry matches its file in size and SHA-256, and every view
+       and every other file of the folder has an entry. It then runs
+       ``check-notch``, and fails if either part fails.
+     - a bad copy of each kind of view, listed below
+   * - ``check-notch``
+     - the abstract and the OVERLAP technology addition, after the kit's
+       technology, cell and macro LEFs, with the notch from the floorplan
+       settings
+     - the OVERLAP rectangles of the abstract are exactly the two of the L,
+       no pin or obstruction on any layer reaches into the notch, and in a top
+       with the block at its origin a macro of the notch's size passes the
+       placement check in the notch, fails it one site west and one row south
+       of it, and passes at both places once the block is removed
+     - the abstract as written before the OVERLAP rectangles, one whose
+       OVERLAP covers the square, one with an M4 obstruction in the notch,
+       and the fault ``shape_in_notch``, a 1 um square of M4 obstruction put
+       in the middle of the notch
 
-The notch in the LEF is taken as 40% of its width by 45% of its height at the
-northeast corner, made one row (0.27 um) smaller at its west and south edges,
-since the floorplan rounds each notch edge to its grid. A LEF with polygons
-fails, as the check judges rectangles alone.
+Each kind of view is parsed as far as its kind shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Passes when
+   * - ODB
+     - the file is not empty
+   * - DEF
+     - ``DESIGN tse``, a nonzero ``COMPONENTS`` count and ``END DESIGN``
+   * - GDS
+     - a GDSII header, records whole up to ``ENDLIB``, and ``tse`` as the
+       only cell that no other cell references
+   * - LEF
+     - ``MACRO tse`` of CLASS BLOCK with its SIZE, pins and OVERLAP
+       rectangles, no POLYGON, and ``END LIBRARY``
+   * - OVERLAP addition
+     - ``LAYER OVERLAP`` of ``TYPE OVERLAP`` and ``END LIBRARY``
+   * - Liberty
+     - a library named as its file (``tse_ss`` in ``tse_ss.lib``), with the
+       cell ``tse`` and balanced braces
+   * - Verilog
+     - ``module tse`` up to its ``endmodule``
+   * - SDC
+     - at least one ``create_clock``
+   * - SPEF
+     - the ``*SPEF`` header, ``*DESIGN "tse"``, at least one ``*D_NET`` and
+       ``*END`` at the end of the file
+   * - Slot report
+     - the header and at least one register
+
+The checks were run on the views of the routed block, where all passed, and
+on bad copies in ``build/checks/``, each a copy of ``build/handoff`` with one
+file broken. Each bad copy made ``scripts/handoff.py`` exit 1 with the line
+below. Where the file's bytes changed, the manifest failed as well, on the
+size (``tse.def has 50000000 bytes, listed with 110738441``) or on the
+SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Bad input
+     - Printed after ``FAIL: KIND PATH:``
+   * - ODB
+     - emptied, and removed
+     - ``empty``, ``missing``
+   * - DEF
+     - cut at 50 MB; ``DESIGN tse`` renamed ``top``
+     - ``no END DESIGN, the file is cut short``; ``no DESIGN tse``
+   * - GDS
+     - cut at 60 MB; the LEF in its place
+     - ``no ENDLIB record, the file is cut short``; ``no GDSII header``
+   * - LEF
+     - the OVERLAP lines removed; cut at 800 kB
+     - ``no OVERLAP rectangles for the L``; ``no MACRO tse``
+   * - OVERLAP addition
+     - ``TYPE ROUTING`` in place of ``TYPE OVERLAP``
+     - ``no LAYER OVERLAP of TYPE OVERLAP``
+   * - Liberty
+     - the TT view as ``tse_ss.lib``; the FF view cut at 200 kB
+     - ``library tse_tt, not tse_ss``; ``985 opening braces against 979
+       closing, the file is cut short``
+   * - Verilog
+     - cut at 4 MB
+     - ``no module tse with its endmodule``
+   * - SDC
+     - the ``create_clock`` lines removed from ``tse_func.sdc``
+     - ``no create_clock``
+   * - SPEF
+     - ``tse_tt.spef`` cut at 40 MB; ``tse_ff.spef`` removed; the DEF as
+       ``tse_ss.spef``
+     - ``no *END after the last net, the file is cut short``; ``missing``;
+       ``no *SPEF header``
+   * - Slot report
+     - emptied
+     - ``empty``
+   * - Manifest
+     - one digit of the SHA-256 of ``tse.v`` changed; the generated line
+       removed; a stray ``tse_old.lib`` beside it; removed
+     - ``tse.v differs from its listed SHA-256``; ``no line saying that make
+       generated it``; ``1 file without an entry, the first tse_old.lib``;
+       ``missing``
+
+``check-notch`` was run on the same copies with three bad abstracts. With an
+obstruction on M4 from (150, 150) to (151, 151) it printed::
+
+   FAIL: notch (113.724, 104.220) to (189.540, 189.540) holds 1 shape of build/checks/handoff_faults/notch/tse.lef: an obstruction on M4 at 150.000 150.000 151.000 151.000
+   FAIL: notch: 1 of 7 checks failed
+
+and the placement trials passed, since the placement check honours the
+OVERLAP layer alone. The abstract as written before the OVERLAP rectangles
+failed on ``OVERLAP of ... is not the L ...: 0 rectangles`` and on the macro
+in the notch, which failed the placement check because the placer then takes
+the whole square. An abstract whose one OVERLAP rectangle covered
+the square failed on the L, on the notch (``an obstruction on OVERLAP at
+0.000 0.000 189.540 189.540``) and on the macro in the notch. A missing
+addition fails before the views are read, and a file that is not LEF stops
+the layout tool, which the target reports as a failure.
 
 Faults
 ------
@@ -104,9 +209,8 @@ Inputs
 ======
 
 The checks read the final layout when it exists and the placed one until
-then. The hand-off check reads ``build/handoff/`` and, until the views land
-there, the placed netlist, the source constraints and the flow's GDS in their
-place. Each input is a make variable that can be set on the command line.
+then. The hand-off check reads ``build/handoff/`` alone, and a missing view
+fails it. Each input is a make variable that can be set on the command line.
 
 .. list-table::
    :header-rows: 1
@@ -122,11 +226,18 @@ place. Each input is a make variable that can be set on the command line.
    * - ``SLOT_DBS``
      - ``6_detail_place.odb``, ``8_route.odb`` and ``9_eco.odb`` in
        ``build/flow``
-   * - ``HANDOFF_GDS``, ``HANDOFF_LEF``, ``HANDOFF_LIBERTY``,
-       ``HANDOFF_NETLIST``, ``HANDOFF_SDC``
-     - ``tse.gds``, ``tse.lef``, ``tse_ss.lib``, ``tse_tt.lib``,
-       ``tse_ff.lib``, ``tse.v``, ``tse_func.sdc`` and ``tse_shift.sdc`` in
-       ``build/handoff``
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``, from which every ``HANDOFF_*`` variable below
+       takes its default
+   * - ``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_LEF``,
+       ``HANDOFF_OVERLAP``, ``HANDOFF_NETLIST``, ``HANDOFF_SLOTS``,
+       ``HANDOFF_MANIFEST``
+     - ``tse.odb``, ``tse.def``, ``tse.gds``, ``tse.lef``,
+       ``tse_overlap.lef``, ``tse.v``, ``tse_slots.tsv`` and
+       ``MANIFEST.tsv``
+   * - ``HANDOFF_LIBERTY``, ``HANDOFF_SPEF``, ``HANDOFF_SDC``
+     - ``tse_ss``, ``tse_ff`` and ``tse_tt`` with ``.lib`` and ``.spef``,
+       and ``tse_func.sdc`` and ``tse_shift.sdc``
 
 The kit models its cells in RVT alone, so the simulations read copies renamed
 to the LVT and SLVT names in ``build/checks/cells``. Scratch files and logs go

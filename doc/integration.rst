@@ -13,45 +13,114 @@ clock trees, the scan enable tree and 1,747 hold buffers. Of these, 7,265
 Views
 =====
 
+``make handoff`` writes every view from the final stage, and then
+``MANIFEST.tsv``, which lists each file of the folder.
+
 .. list-table::
    :header-rows: 1
 
    * - File
      - Holds
-   * - ``tse.lef``
-     - abstract of the block, CLASS BLOCK, with its pins, supply pins and
-       obstructions
-   * - ``tse_ss.lib``, ``tse_ff.lib``, ``tse_tt.lib``
-     - timing views at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT
-       (0.70 V, 25 C), each written in a session with only that corner loaded
-   * - ``tse.v``
-     - the routed netlist, without tap and fill cells
-   * - ``tse_func.sdc``, ``tse_shift.sdc``
-     - the functional and shift constraints as the layout used them, with the
-       port delays referred to the register nearest the mean clock arrival
-   * - ``tse_slots.tsv``
-     - each lane register with its slot and its place after routing, all
-       within 0.000 um
+     - Corner
+   * - ``tse.odb``
+     - the routed database, in the layout tool's own format
+     - any
+   * - ``tse.def``
+     - the routed database as DEF, with cells, wires and supply grid, for
+       other tools
+     - any
    * - ``tse.gds``
      - the layout with the cells as instances, streamed with the platform's
        layer map
+     - any
+   * - ``tse.lef``
+     - abstract of the block, CLASS BLOCK, with its pins, supply pins,
+       obstructions and the L on the OVERLAP layer
+     - any
+   * - ``tse_overlap.lef``
+     - the technology addition that declares the OVERLAP layer
+     - any
+   * - ``tse_ss.lib``, ``tse_tt.lib``, ``tse_ff.lib``
+     - timing views, each written in a session with only its corner loaded
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C)
+   * - ``tse_ss.spef``, ``tse_tt.spef``, ``tse_ff.spef``
+     - parasitics of the routed block, each extracted in a session of its own
+     - SS with maximum RC, TT with nominal RC and FF with minimum RC
+   * - ``tse.v``
+     - the routed netlist, without tap and fill cells
+     - any
+   * - ``tse_func.sdc``, ``tse_shift.sdc``
+     - the functional and shift constraints as the layout used them, with the
+       port delays referred to the register nearest the mean clock arrival
+     - any
+   * - ``tse_slots.tsv``
+     - each lane register with its slot and its place after routing, all
+       within 0.000 um
+     - any
+   * - ``constraints/``
+     - the source constraints from which the timing views were written
+     - any
 
-The timing views come from a copy of the functional SDC without its
-``set_driving_cell`` line. With the board's driving cell left in, the model
-would count that cell into every arc of the clock port, and the top would
-read hold from the block as better than it is.
+The timing views come from the copy in ``constraints/``, which lacks the
+``set_driving_cell`` line of the source. With the board's driving cell left
+in, the model would count that cell into every arc of the clock port, and the
+top would read hold from the block as better than it is.
+
+The kit has one set of extraction rules, with a single model, and the
+sign-off extracts its slow, typical and fast corners alike from it. The three
+SPEF files are therefore equal, with one SHA-256 in the manifest. A top reads
+the one named after its corner.
+
+Manifest
+--------
+
+``MANIFEST.tsv`` starts with a line saying that make generated it and a
+header, followed by one line per file with its path within the folder, its
+size in bytes and its SHA-256, separated by tabs. A copy of the views is
+checked in its own folder with::
+
+   tail -n +3 MANIFEST.tsv | awk -F'\t' '{print $3 "  " $1}' | sha256sum -c
+
+``make check-handoff`` checks the manifest too, along with the kind of each
+view, as the document Own checks describes.
 
 Outline and notch
 =================
 
 The block is an L inside a square of 189.54 x 189.54 um, with its origin at
 the lower left corner. The notch, from (113.724, 104.22) to the northeast
-corner, belongs to the chip. The kit's technology LEF has no OVERLAP layer,
-so the abstract keeps the square as its SIZE and leaves the notch as an
-obstruction-free cut-out: no pin, obstruction or supply shape of the block
-lies in it on any layer, which the abstract stage checks. The integrator
-places and routes the reference cache in the notch. No cell, wire or grid
-shape of the block lies in it, and the row just below it is left empty.
+corner, belongs to the chip, and the integrator places and routes the
+reference cache in it. No cell, wire, grid shape or pin of the block lies in
+the notch, and the row just below it is left empty.
+
+The abstract keeps the square as its SIZE and gives the L as two rectangles on
+the OVERLAP layer, from (0, 0) to (189.54, 104.22) and from (0, 104.22) to
+(113.724, 189.54). A placer at the top keeps other instances out of these
+rectangles alone, so a macro may abut the block inside the notch. No pin,
+obstruction or supply shape of the abstract lies in the notch on any layer.
+
+The kit's technology LEF declares no OVERLAP layer, so ``tse_overlap.lef``
+declares one. It is read as technology right after the kit's technology LEF,
+and before the cell and block LEFs::
+
+   read_lef asap7_tech_1x_201209.lef
+   read_lef -tech tse_overlap.lef
+   read_lef asap7sc7p5t_28_L_1x_220121a.lef
+   read_lef asap7sc7p5t_28_SL_1x_220121a.lef
+   read_lef fakeram_256x64.lef
+   read_lef tse.lef
+
+A tool that takes the technology from one file needs the layer added to a copy
+of the kit's file, before its ``END LIBRARY``. Note that without the
+addition, the block LEF is still read but its OVERLAP rectangles are dropped
+with an error on the undefined layer, and the top's placer then takes the
+whole square.
+
+``make check-notch``, which ``make check-handoff`` runs, reads the views in
+that order into a top with the block at its origin. A macro of the notch's
+size placed exactly in the notch passes the placement check, and the same
+macro one site west or one row south of it fails, but passes once the block
+is removed.
 
 Pins
 ====
