@@ -199,6 +199,15 @@ lanes are 12 strips running west to east under the planes, from x = 9.6 to
 ``build/flow/slots.tsv``, and after detailed placement each register was
 0.000 um from its slot.
 
+Units
+=====
+
+.. image:: units.png
+
+The picture shows the cells of the routed block coloured by unit, drawn by
+``make units-picture`` (``flow/units_picture.tcl``) from
+``build/flow/9_eco.def``. The same script prints the figures below.
+
 Scan
 ====
 

@@ -16,6 +16,7 @@ FINAL_GDS := $(FLOW_DIR)/tse.gds
 HANDOFF_DIR ?= build/handoff
 VIEW_CORNERS := ss ff tt
 LAYOUT_PICTURE ?= doc/layout.png
+UNITS_PICTURE ?= doc/units.png
 
 # one stage: its script, with the log kept and its tail shown on a failure
 define run_layout
@@ -24,8 +25,8 @@ define run_layout
 	@grep -E '^(floorplan|scan|slots|placement|clocks|routing|eco|electrical|cells|ports|constraints|timing|runtime):' $(FLOW_DIR)/logs/$(1).log || true
 endef
 
-.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture hold-report layout-check layout-clean \
-    integration-report
+.PHONY: floorplan pdn scan slots global-place place cts route eco gds handoff layout-picture units-picture hold-report \
+    layout-check layout-clean integration-report
 
 # a stage runs again when the hashes in its stamp change: those of its
 # scripts, the settings, the constraints and the stamp of the stage before it
@@ -178,6 +179,17 @@ $(INTEGRATION_REPORT): flow/integration_report.tcl $(FLOW_DIR)/9_eco.odb $(FLOW_
 	@echo "integration: $$(wc -l < $@) lines in $@"
 
 integration-report: $(INTEGRATION_REPORT)
+
+# the placed cells coloured by unit; the viewer highlights only with its
+# window open, and a script error would leave that window waiting, so the
+# session runs offscreen under a time limit
+$(UNITS_PICTURE): $(FINAL_DEF) flow/units_picture.tcl flow/settings.tcl
+	$(if $(LAYOUT_VIEWER),,$(error LAYOUT_VIEWER names no viewer))
+	UNITS_DEF=$< UNITS_PICTURE=$(abspath $@) QT_QPA_PLATFORM=offscreen timeout 900 $(LAYOUT_VIEWER) -gui -no_splash flow/units_picture.tcl > $(FLOW_DIR)/logs/units_picture.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/units_picture.log; exit 1; }
+	@test -s $@ || { echo "no picture written"; exit 1; }
+	@grep '^units:' $(FLOW_DIR)/logs/units_picture.log
+
+units-picture: $(UNITS_PICTURE)
 
 # the placed design against the floorplan and scan targets
 $(FLOW_DIR)/check_floorplan.pass: $(FLOW_DIR)/6_detail_place.def scripts/check_floorplan.tcl flow/settings.tcl
