@@ -208,6 +208,192 @@ The picture shows the cells of the routed block coloured by unit, drawn by
 ``make units-picture`` (``flow/units_picture.tcl``) from
 ``build/flow/9_eco.def``. The same script prints the figures below.
 
+Registers and clock gates keep the name of their unit in the flat netlist,
+and the prefix gives the unit: ``u_intake`` the intake, ``u_row.u_transposer``
+the transposer, the rest of ``u_row`` the row lanes and kernel generator,
+``u_col`` the column lanes and kernel generator, ``u_sec`` the secondary
+transform, ``u_cost`` quantize and cost, ``u_dec`` the decision, and
+``u_ring`` and ``u_ring_core`` the ring. The synthesized gates have no
+hierarchy in their names, so each gate is put in the unit of the nearest
+registers that it feeds, or else in that of its driver. Of the 58,280 logic
+cells, 15,938 are placed in a unit by name, 41,392 by the registers they
+feed, 912 by their driver and 38 in none. The clock and scan-enable trees
+belong to no unit.
+
+The box below holds the middle 90% of the unit's cells in x and in y, since a
+few cells of most units stand far from the rest. The local density is that
+of the 10 um bins in which the unit's cells stand (cell area, taps included,
+over row area), weighted by the unit's area in each bin.
+
+.. list-table:: Units of the routed block against the plan
+   :header-rows: 1
+
+   * - Unit
+     - Planned region
+     - Cells
+     - Area (um2)
+     - Box (um)
+     - Centroid (um)
+     - Density
+     - Remarks
+   * - Intake
+     - west arm, at the west edge
+     - 4,422
+     - 687
+     - 2 to 28, 46 to 136
+     - 13, 94
+     - 0.55
+     - as planned, along the ``res_*`` pins and down the west edge
+   * - Row lanes and kernel
+     - west arm, lanes north to south, kernel at the north edge
+     - 11,884
+     - 1,890
+     - 41 to 108, 122 to 183
+     - 72, 153
+     - 0.60
+     - as planned, the lanes on their slots
+   * - Transposer
+     - south side of the arm
+     - 7,945
+     - 2,034
+     - 29 to 113, 96 to 154
+     - 72, 126
+     - 0.62
+     - as planned, between the lanes and the plane row, and up among the lanes
+   * - Column lanes and kernel
+     - bar, west and middle, under the planes
+     - 13,829
+     - 2,192
+     - 35 to 141, 13 to 61
+     - 96, 40
+     - 0.59
+     - under the planes, weighted to the middle and east of the bar
+   * - Secondary transform
+     - bar, east, under the notch
+     - 6,329
+     - 1,435
+     - 147 to 184, 13 to 64
+     - 166, 37
+     - 0.56
+     - as planned, filling the southeast corner up to y = 69
+   * - Quantize and cost
+     - bar, east, under the notch
+     - 12,662
+     - 2,072
+     - 22 to 112, 3 to 60
+     - 56, 29
+     - 0.61
+     - not as planned: in the west and middle of the bar, among and below
+       the column lanes that feed it
+   * - Decision
+     - bar, east, by the ``dec_*`` pins
+     - 584
+     - 85
+     - 113 to 170, 1 to 37
+     - 139, 7
+     - 0.27
+     - as planned, along the ``dec_*`` pins; the low density is that of the
+       pin row at the south edge
+   * - Ring
+     - bar, south-west, by the ``ring_*`` pins
+     - 587
+     - 118
+     - 10 to 114, 1 to 49
+     - 59, 23
+     - 0.52
+     - centred over the ``ring_*`` pins, with the configuration registers
+       spread towards the units that read them
+
+Space east of the plane row
+---------------------------
+
+East of ``u_plane_c1`` and under the notch, the window from x = 134.0 to
+189.5 um and y = 69.0 to 104.2 um holds 1,941 um2 of rows and its taps but
+almost no logic: 28.1 um2 of cells, 1.4% of the rows, in the routed block,
+and 28.7 um2 after global placement. It is left empty by the global placer,
+not by a later stage. No blockage reaches into it, the halo of
+``u_plane_c1`` is 1 um, and the notch's blockage begins at its top edge.
+
+The placer fills each bin only up to the target density of 0.60, while the
+movable cells need 0.436 of the free area (``GPL-1004``), so about a quarter
+of the free rows stay empty, and they stay empty where no net pulls. After
+global placement the 10 um bins that hold more than 20% of cells have a
+median density of 59%, and the full bins of the southeast corner below the
+window are at 50% to 62%, so that corner is at the target and no denser than
+the rest of the block. Nothing pulls into the window: no pin lies on the east edge,
+``u_plane_c1`` has its pins on its west side in the channel with
+``u_plane_b1``, and the notch above holds nothing of this block. The
+secondary transform takes its input from the column engine to the west and
+passes it west to quantize and cost, and the decision drives the ``dec_*``
+pins on the south edge, so these units pack against the south edge.
+
+Padding on the 2,749 named cells of the secondary transform during global
+placement was tried, so that the corner would spread north into the window.
+Each trial ran global and detailed placement with 4 threads in a folder of
+its own, from the same netlist; clock tree and routing were not run on them.
+
+.. list-table:: Padding of the secondary transform's named cells
+   :header-rows: 1
+
+   * - Padding (sites a side)
+     - Overflow
+     - HPWL (um)
+     - Routing estimate, top 5% horizontal
+     - Estimated overflow (tracks)
+     - Slack after global placement (ps)
+     - Slack after detailed placement (ps)
+     - Cells in the window (% of rows)
+   * - 0 (the flow)
+     - 0.0991
+     - 338,176
+     - 0.832
+     - 2
+     - -17.9, TNS -62.2
+     - +36.4
+     - 1.5
+   * - 2
+     - 0.0999
+     - 337,777
+     - 0.796
+     - 4
+     - -77.2, TNS -1,109.7
+     - +36.0
+     - 30.5
+   * - 4
+     - 0.0990
+     - 338,811
+     - 0.850
+     - 12
+     - -15.7, TNS -36.6
+     - +41.8
+     - 9.9
+   * - 6
+     - 0.0997
+     - 337,503
+     - 0.846
+     - 4
+     - -19.3, TNS -69.8
+     - failed
+     - 13.0
+   * - 8
+     - 0.1000
+     - 342,522
+     - 0.823
+     - 5
+     - -120.9, TNS -4,296.4
+     - failed
+     - 30.9
+
+The figures move with no trend in the padding. At 2 and 8 sites the
+secondary transform moved to the south-west of the bar and other units took
+the window, and at 6 and 8 sites detailed placement stopped because its
+repair left ``scan_in[4]`` without a buffer of its own. The best case, 4
+sites, moved 567 cells into the window and gained 5.4 ps of slack after
+detailed placement, which is within the scatter of the other trials, while
+its estimated overflow rose from 2 to 12 tracks. The flow keeps no padding,
+because the corner is not over its target and the empty window costs
+neither routing nor timing at placement.
+
 Scan
 ====
 
