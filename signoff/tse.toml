@@ -75,9 +75,9 @@ needs = ["build/flow/9_eco.odb"]
 [[fault]]
 name = "shape_in_notch"
 build = "python3 tests/faults/notch_shape.py"
-command = "make check-handoff"
-says = "shapes in the notch"
-needs = ["build/handoff/tse.gds", "build/handoff/tse.lef", "build/handoff/tse.v"]
+command = "make check-notch"
+says = "holds 1 shape of"
+needs = ["build/handoff/tse.lef"]
 
 # review findings
 [[fault]]
