@@ -411,8 +411,9 @@ consecutive flops share their leaf buffer wherever they can: 14,581 of the
 buffers below their branch point. With the band order, 1,536 scan inputs
 missed hold at FF before repair and 4,269 lay within the 4 ps margin, and the
 block took 11,640 hold buffers; in tree order, 186 endpoints of all kinds
-needed repair after the tree and the routed block has 1,747 hold buffers
-(runs/004). The order is in ``build/flow/scan_chains.tsv``, which the tree
+needed repair after the tree and the routed block had 1,747 hold buffers
+(runs/004). Once the repair padded only the ends that missed its margin, the
+block has 509 (runs/007). The order is in ``build/flow/scan_chains.tsv``, which the tree
 stage writes anew.
 
 Check

@@ -763,6 +763,13 @@ at the northeast corner. The L core is 29,456.8 um2 and the utilization at
 the floorplan is 53.87%. A later RTL change needs a reason from a report, a
 review or a failing test.
 
+The routed block has 509 hold buffers, within the allowance. ``make
+hold-report`` sorts them by the end they serve: 147 on macro data pins,
+against the macro's 50 ps of hold, 154 on port registers and the residual
+macros fed from the same ports, against a minimum input delay of 0, 97 on
+scan hops between gated branches and 111 between registers, one an end,
+against the 8 ps of hold uncertainty and the 6 ps repair margin.
+
 Power and routing
 -----------------
 
