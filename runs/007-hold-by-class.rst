@@ -144,5 +144,42 @@ By class after the fix:
 
 Every class now stands at a budget of the specification or of the macro's
 view, so none is fixed further. The 509 buffers lie within the allowance of
-1,500. Sign-off figures of this layout are in the record of the whole run
-that follows.
+1,500.
+
+Sign-off
+========
+
+A recorded run of the sign-off's placement, routing, power, drop, timing and
+constraint checks on this layout (``signoff run ... --only ... --record``)
+passed each of them and renewed the layout figures of ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8deb70f
+     - This run
+   * - Setup at SS
+     - +44.4 ps
+     - +37.5 ps
+   * - Hold at FF, both modes
+     - +7.6 ps
+     - +5.6 ps
+   * - Cell area
+     - 10,902.4 um2
+     - 10,802.8 um2
+   * - Wire length
+     - 475,455 um
+     - 473,907 um
+   * - Power at TT
+     - 72.51 mW
+     - 72.49 mW
+   * - Static drop
+     - 0.65%
+     - 0.65% (4.56 mV)
+
+Hold at FF reads 1.2 ps below the flow's extraction, so the block keeps
++5.6 ps, not the 6 ps margin. Flat timing at a top was seen to take 4 to
+6 ps, so the top must time the block flat. The goals check failed in that
+run only because the bench, whose figures three of its goals use, was left
+out.

@@ -81,3 +81,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; no deck marker outside the stock rules
      - 60,650 cells, 10,902 um2
+   * - 007 hold repair of misses only, 6 ps margin
+     - 6c3beeb
+     - GDS and the layout checks of a recorded run
+     - +30.5 (flow); +37.5 (sign-off)
+     - 0
+     - +6.8 at FF (flow); +5.6 at FF (sign-off)
+     - 0
+     - 0 router
+     - 59,410 cells, 10,803 um2, 509 hold buffers
