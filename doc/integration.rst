@@ -6,9 +6,12 @@ These notes are for the integrator who places the hardened ``tse`` block in
 the chip. The views come from the routed block after its ECO stage, and
 ``make handoff`` writes them to ``build/handoff/``. The figures below are
 those of the netlist of 54,145 cells at 12 lanes, which the layout of
-commit 8deb70f takes to 60,650 cells, tap and fill cells aside, with the
-clock trees, the scan enable tree and 1,747 hold buffers. Of these, 7,265
-(12.0%) are SLVT and the rest LVT.
+commit 6c3beeb takes to 59,410 cells, tap and fill cells aside, with the
+clock trees, the scan enable tree and 509 hold buffers. Of these, 7,011
+(11.8%) are SLVT and the rest LVT. The layout figures come from ``make
+integration-report`` and from a recorded run of the sign-off checks on that
+routed block, whose layout the whole sign-off run of commit 7385b9e rebuilds
+unchanged.
 
 Views
 =====
@@ -174,10 +177,11 @@ SRAM clock pin hangs on the register tree through a BUFx12f of its own. The
 two residual buffers take their data from the ``res_*`` ports, so they are
 port registers and are clocked with the registers next to them. The six plane
 macros hang higher up their branch, on the first net that the clock reaches
-55 ps before the leaf of their nearest register at SS: their inputs need
-50 ps of hold at every corner and had over 130 ps of setup slack, and their
-outputs over 500 ps. After routing they are clocked 49 to 56 ps ahead of the
-register mean at SS and 25 to 32 ps ahead at FF (flow report).
+55 ps before the leaf of their nearest register at SS. Their inputs need
+50 ps of hold at every corner, and before the move they had over 130 ps of
+setup slack and their outputs over 500 ps (runs/004). After routing they
+are clocked 50 to 56 ps ahead of the register mean at SS and 25 to 32 ps
+ahead at FF (flow report).
 
 .. list-table::
    :header-rows: 1
@@ -188,17 +192,18 @@ register mean at SS and 25 to 32 ps ahead at FF (flow report).
      - Latency at FF (ps)
    * - ``clk``
      - 889 ps
-     - 262.4 mean, 280.9 latest; plane macros 206.5 to 213.1
-     - 156.6 mean, 167.7 latest; plane macros 125.1 to 131.5
+     - 262.7 mean, 280.4 latest; plane macros 206.7 to 213.0
+     - 156.8 mean, 167.2 latest; plane macros 125.2 to 131.4
    * - ``ring_clk``
      - 5.0 ns
-     - 133.5 mean, 130.5 to 137.2
-     - 80.3 mean, 78.4 to 82.5
+     - 133.9 mean, 130.9 to 137.5
+     - 80.5 mean, 78.4 to 82.7
 
 By the flow's own extraction after the ECO stage, the registers on port
-paths lie within 18.4 ps of their clock's mean latency at SS and within
-10.9 ps at FF. The worst clock-pin slew is 53.2 ps at SS. A top that balances its own tree to the block's should aim its clock
-at the block's pin about 262 ps ahead of its own registers at SS.
+paths lie within 17.5 ps of their clock's mean latency at SS and within
+10.3 ps at FF. The worst clock-pin slew is 53.8 ps at SS. A top that
+balances its own tree to the block's should aim its clock at the block's pin
+about 263 ps ahead of its own registers at SS.
 
 Budgets
 =======
@@ -232,11 +237,18 @@ two clocks are bounded inside the block and need nothing at the top.
 Sign-off
 ========
 
-The routed block of commit 8deb70f passed every check of a whole sign-off
-run but the record, whose only miss was an out-of-date row on the open list
-(runs/005). The same layout ended SIGNOFF PASS on commit 43dce33
-(runs/006). Its worst slacks, with extracted wires and each corner in a
-session of its own:
+The figures of this section come from a recorded run of the sign-off
+checks of size, placement, routing, power, static drop, constraints and
+slack on the routed block of commit 6c3beeb. Every one of these checks
+passed. The goals on the bench's cycle counts could not be compared, because
+the bench was not part of that run. The other checks (among them DRC, LVS,
+antenna, equivalence, clocks and electrical) are left to the whole sign-off
+run of commit 7385b9e, which rebuilds the same layout. The last whole run
+that passed them is runs/006, on the layout of commit 8deb70f with its 1,747
+hold buffers.
+
+The worst slacks, with extracted wires and each corner in a session of its
+own:
 
 .. list-table::
    :header-rows: 1
@@ -245,42 +257,46 @@ session of its own:
      - Setup (ps)
      - Hold (ps)
    * - ``func``, SS
-     - 44.4
-     - 25.2
+     - 37.5
+     - 12.8
    * - ``func``, TT
-     - 168.8
-     - 12.9
+     - 175.9
+     - 9.3
    * - ``func``, FF
-     - 237.6
-     - 7.6
+     - 244.3
+     - 5.6
    * - ``shift``, SS
-     - 715.5
-     - 25.2
+     - 725.4
+     - 12.8
    * - ``shift``, TT
-     - 771.4
-     - 12.9
+     - 775.5
+     - 9.3
    * - ``shift``, FF
-     - 801.2
-     - 7.6
+     - 803.1
+     - 5.6
 
-The worst setup path runs from ``res_data[46]`` into ``u_res_buf0``; the
-worst hold path is a scan hop inside the transposer. The block has 60,650
-cells in 10,902 um2, 475 mm of signal wire and no router violation. The worst
-clock-pin slew at TT is 38.9 ps, and the port registers lie within 19.3 ps of
-the mean arrival of ``clk`` at SS. The static drop is 0.65% on VDD (4.6 mV)
-at 72.5 mW at TT, with 3.5 mW a macro.
+At SS the worst setup path runs from ``u_cost.dequant_scale[4][3]`` to
+``u_cost.lane[3].u_lane.reconstruction[20]``, and at TT and FF from
+``res_data[46]`` into ``u_res_buf0``. The worst hold path at FF runs from the
+intake's set metadata to the cost unit's slot metadata
+(``u_intake.buffer_meta[1].meta[80]`` to ``u_cost.slot_meta[1].value[80]``).
+The block has 59,410 cells in 10,802.8 um2, 474 mm of signal wire and no
+router violation. The static drop is 0.65% on VDD (4.56 mV) and 0.54% on VSS
+at 72.5 mW at TT, with 3.5 mW a macro. The recorded run did not include the
+clocks check, so the worst clock-pin slew at TT (38.9 ps) and the spread of
+the port registers about the mean arrival of ``clk`` at SS (19.3 ps) are
+still those of runs/005, on the layout of commit 8deb70f.
 
 Figures of the routed block
 ===========================
 
 The tables from here on hold the figures of ``make integration-report`` on
-the routed database of commit 8deb70f, which ended SIGNOFF PASS in runs/006.
-The target reads the final database and writes
-``build/flow/reports/integration.txt``, one line a figure, so that the tables
-can be brought to the next layout from that file. Timing is read at one
-corner a session with the flow's own extraction, which puts the worst setup
-slack at SS at +35.3 ps where the sign-off reads +44.4 ps. Rows marked
-sign-off are taken from the run record.
+the routed database of commit 6c3beeb. The target reads the final database
+and writes ``build/flow/reports/integration.txt``, one line a figure, so that
+the tables can be brought to the next layout from that file. Timing is read
+at one corner a session with the flow's own extraction, which puts the worst
+setup slack at SS at +30.5 ps where the sign-off reads +37.5 ps. Rows marked
+sign-off are taken from the recorded sign-off checks on the same block.
 
 Orientation
 -----------
@@ -357,16 +373,16 @@ Supply
      - report
    * - Power at TT on the workload run
      - 72.5 mW a block, 1.16 W for sixteen, 3.5 mW of it a macro
-     - sign-off (runs/006)
+     - sign-off
    * - Leakage at TT
-     - 1.17 mW a block, of which 1.03 mW in the macros; 18.7 mW for sixteen
+     - 1.16 mW a block, of which 1.03 mW in the macros; 18.6 mW for sixteen
      - report
    * - Leakage at SS
-     - 2.17 mW a block, of which 1.03 mW in the macros; 34.7 mW for sixteen
+     - 2.14 mW a block, of which 1.03 mW in the macros; 34.2 mW for sixteen
      - report
    * - Static drop inside the block, from its M9 pins
-     - 0.65% on VDD (4.6 mV) and 0.54% on VSS
-     - sign-off (runs/005, repeated in runs/006)
+     - 0.65% on VDD (4.56 mV) and 0.54% on VSS
+     - sign-off
 
 The specification allows a static drop of 3% per rail. The block takes 0.65%
 of it on VDD and 0.54% on VSS, so the top's grid and bumps down to the
@@ -426,8 +442,9 @@ Hold margin
 -----------
 
 Flat timing at a top can read hold inside a block 4 to 6 ps worse than the
-block's own timing. The block keeps the following at FF, after the 8 ps of
-hold uncertainty in its constraints.
+block's own timing. Hold repair pads only the ends that miss a margin of
+6 ps on the flow's extraction (runs/007). The block keeps the following at
+FF, after the 8 ps of hold uncertainty in its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -437,20 +454,30 @@ hold uncertainty in its constraints.
      - Left after 4 to 6 ps (ps)
      - Path
    * - ``func``
-     - 7.7 (sign-off 7.6)
-     - 1.7 to 3.7 (sign-off 1.6 to 3.6)
-     - scan hop ``u_row.u_transposer.bank[0].block[7].value[25]`` to
-       ``value[9]``
+     - 6.4 (sign-off 5.6)
+     - 0.4 to 2.4 (sign-off -0.4 to 1.6)
+     - ``res_data[15]`` to ``u_res_buf0.u_macro/wd_in[2]`` (sign-off
+       ``u_intake.buffer_meta[1].meta[80]`` to
+       ``u_cost.slot_meta[1].value[80]``)
    * - ``shift``
-     - 7.7 (sign-off 7.6)
-     - 1.7 to 3.7 (sign-off 1.6 to 3.6)
-     - the same hop
+     - 6.4 (sign-off 5.6)
+     - 0.4 to 2.4 (sign-off -0.4 to 1.6)
+     - the same paths
+
+This is a risk for the chip. At sign-off the block keeps +5.6 ps of hold at
+FF, which is less than the 6 ps that flat timing at a top can take away, so
+the block's own timing cannot show that hold is met once the block sits in
+the top. The top must time the block flat, with ``tse.v`` and
+``tse_ff.spef``, and not through the timing views alone. A hold miss found
+there lies inside the hardened block and must be repaired in the block's own
+layout.
 
 Known risks
 -----------
 
 The specification's budgets name four places where the block could miss its
-clock or its latency. The slacks are setup slacks at SS.
+clock or its latency. The slacks are setup slacks at SS. Hold at FF is a
+further risk, given under Hold margin.
 
 .. list-table:: Accumulator add-and-clear loop
    :header-rows: 1
@@ -459,19 +486,19 @@ clock or its latency. The slacks are setup slacks at SS.
      - Value
      - Path or extent
    * - Row lanes, accumulator to accumulator
-     - +164.7 ps
-     - ``u_row.lane[10].u_lane.accumulator[0][1]`` to ``accumulator[3][20]``
+     - +161.7 ps
+     - ``u_row.lane[11].u_lane.accumulator[0][0]`` to ``accumulator[3][19]``
    * - Row lanes, every path into an accumulator
-     - +75.4 ps
-     - ``u_row.lane[6].u_lane.product_clear`` to ``accumulator[1][15]``
+     - +74.1 ps
+     - ``u_row.lane[7].u_lane.product_slot[0]`` to ``accumulator[2][17]``
    * - Column lanes, accumulator to accumulator
-     - +158.4 ps
+     - +168.0 ps
      - ``u_col.group[1].lane[0].u_lane.accumulator[0]`` to
        ``accumulator[26]``
    * - Column lanes, every path into an accumulator
-     - +75.9 ps
-     - ``u_col.group[2].u_group.product_first`` to
-       ``u_col.group[2].lane[2].u_lane.accumulator[26]``
+     - +69.4 ps
+     - ``u_col.group[0].u_group.product_first`` to
+       ``u_col.group[0].lane[2].u_lane.accumulator[26]``
    * - Largest row lane slice, accumulators and their fan-in cone
      - 10.9 x 68.8 um
      - ``u_row.lane[11]``, (99.9, 113.4) to (110.8, 182.2)
@@ -491,27 +518,27 @@ clock or its latency. The slacks are setup slacks at SS.
    * - ``u_row.group_residual``
      - 33
      - 51
-     - 23
+     - 22
      - 3
-     - +52.3 ps at ``u_row.lane[1].u_lane.product[16]``
+     - +49.4 ps at ``u_row.lane[0].u_lane.product[15]``
    * - ``u_row.group_word``
      - 96
      - 37
      - 17
      - 2
-     - +46.8 ps at ``u_row.lane[10].u_lane.product[15]``
+     - +34.3 ps at ``u_row.lane[5].u_lane.product[15]``
    * - ``u_col.group[*].u_group.operand``
      - 48
      - 58
-     - 15
+     - 17
      - 3
-     - +60.1 ps at ``u_col.group[2].lane[3].u_lane.product[16]``
+     - +61.7 ps at ``u_col.group[1].lane[0].u_lane.product[22]``
    * - ``u_col.group[*].u_group.kernel``
      - 96
      - 47
      - 27
-     - 3
-     - +49.8 ps at ``u_col.group[2].lane[3].u_lane.product[16]``
+     - 4
+     - +42.8 ps at ``u_col.group[0].lane[0].u_lane.product[20]``
 
 .. list-table:: Transpose reads, macro to capture register
    :header-rows: 1
@@ -523,45 +550,45 @@ clock or its latency. The slacks are setup slacks at SS.
      - Worst slack (ps)
    * - ``u_plane_a0``
      - 239.8
-     - 13.0
-     - 78.1
-     - +615.0
+     - 11.2
+     - 77.7
+     - +617.7
    * - ``u_plane_b0``
      - 239.8
-     - 8.1
-     - 61.3
-     - +613.9
+     - 7.5
+     - 61.2
+     - +616.3
    * - ``u_plane_c0``
      - 239.8
-     - 1.0
-     - 16.9
-     - +626.8
+     - 0.8
+     - 16.8
+     - +627.5
    * - ``u_plane_a1``
      - 239.8
-     - 1.3
+     - 1.7
      - 30.9
-     - +627.0
+     - +626.9
    * - ``u_plane_b1``
      - 239.8
-     - 0.9
+     - 0.7
      - 21.6
-     - +636.9
+     - +636.6
    * - ``u_plane_c1``, under the notch
      - 239.8
-     - 2.2
+     - 2.5
      - 34.8
-     - +634.8
+     - +633.8
    * - ``u_res_buf0``, ``u_res_buf1``
      - 239.8
-     - 0.8, 1.1
+     - 0.7, 0.8
      - 18.6, 22.8
-     - +575.9, +557.9
+     - +576.1, +558.2
 
 The access is the macro's 218 ps with its 10% derate. The capture registers
 of the planes feed the column engine's operand streams across the bar, with
-104.8 um of wire on the worst such path, at +508.4 ps
-(``u_col.capture_set[1].capture_plane[2].word[50]`` to
-``u_col.stream[0].parity[0].word[50]``).
+102.9 um of wire on the worst such path, at +517.2 ps
+(``u_col.capture_set[1].capture_plane[2].word[18]`` to
+``u_col.stream[0].parity[0].word[18]``).
 
 .. list-table:: Decision latency, from the last residual beat
    :header-rows: 1
@@ -596,8 +623,8 @@ corner reads it. These figures rest on it and are estimates:
      - What the view gives
    * - Macro reads and the slack of every path from a macro
      - the 218 ps access at every corner, with a 10% derate both ways
-   * - Paths into a macro, among them the worst setup path (``res_data[46]``
-       to ``u_res_buf0``) and the hold at the macro inputs
+   * - Paths into a macro, among them the worst setup path at TT and FF
+       (``res_data[46]`` to ``u_res_buf0``) and the hold at the macro inputs
      - the macro's setup of 50 ps and hold of 50 ps at every corner
    * - Leakage
      - 1.03 mW in the macros at every corner, most of the block's leakage
