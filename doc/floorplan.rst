@@ -225,6 +225,11 @@ few cells of most units stand far from the rest. The local density is that
 of the 10 um bins in which the unit's cells stand (cell area, taps included,
 over row area), weighted by the unit's area in each bin.
 
+The table gives the figures of the routed block of 8deb70f. The picture is
+drawn from that of 6c3beeb, which has 1,238 fewer hold buffers. There, no
+unit's centroid moved by more than 0.3 um nor an edge of its box by more
+than 2 um, and the intake has 560 fewer cells.
+
 .. list-table:: Units of the routed block against the plan
    :header-rows: 1
 
