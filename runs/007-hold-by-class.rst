@@ -1,6 +1,6 @@
-==========================================
+=================================================
 007: hold buffers by class, repair of misses only
-==========================================
+=================================================
 
 The routed block of run 004 (commit 8deb70f) had 1,747 hold buffers, 247
 over the allowance of 1,500 in the outline's derivation. ``make

@@ -90,3 +90,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router
      - 59,410 cells, 10,803 um2, 509 hold buffers
+   * - 008 whole sign-off and release 1.0
+     - 7385b9e
+     - GDS, SIGNOFF PASS in ``make signoff`` and ``make release``
+     - +37.5 (sign-off)
+     - 0
+     - +5.6 at FF (sign-off)
+     - 0
+     - 0 router; no deck marker outside the stock rules
+     - 59,410 cells, 10,803 um2, 509 hold buffers
