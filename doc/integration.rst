@@ -282,10 +282,10 @@ intake's set metadata to the cost unit's slot metadata
 (``u_intake.buffer_meta[1].meta[80]`` to ``u_cost.slot_meta[1].value[80]``).
 The block has 59,410 cells in 10,802.8 um2, 474 mm of signal wire and no
 router violation. The static drop is 0.65% on VDD (4.56 mV) and 0.54% on VSS
-at 72.5 mW at TT, with 3.5 mW a macro. The recorded run did not include the
-clocks check, so the worst clock-pin slew at TT (38.9 ps) and the spread of
-the port registers about the mean arrival of ``clk`` at SS (19.3 ps) are
-still those of runs/005, on the layout of commit 8deb70f.
+at 72.5 mW at TT, with 3.5 mW a macro. The whole sign-off and release runs of
+commit 7385b9e (runs/008) passed every check on this layout, with the same
+slacks. Their clocks check gave a worst clock-pin slew of 39.2 ps at TT and
+port registers at most 19.1 ps from the mean arrival of ``clk`` at SS.
 
 Figures of the routed block
 ===========================
