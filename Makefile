@@ -13,6 +13,7 @@ SIGNOFF := signoff run signoff/tse.toml -j 4
 include tools/tools.mk
 include flow/layout.mk
 include scripts/signoff.mk
+include eco/eco.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
 
@@ -50,13 +51,15 @@ $(CI_DIR)/equiv.pass: $(CI_DIR)/equiv.sha
 
 equiv: $(CI_DIR)/equiv.pass
 
-# bench, each run of design.json as the sign-off runs it
-$(CI_DIR)/bench/files.f: design.json FORCE
+# bench, each run of the design description as the sign-off runs it
+BENCH_DESIGN ?= design.json
+
+$(CI_DIR)/bench/files.f: $(BENCH_DESIGN) FORCE
 	@mkdir -p $(@D)
-	@python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+	@python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
 
 bench: $(CI_DIR)/bench/files.f
-	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $(CI_DIR)/bench/runs.txt
+	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(CI_DIR)/bench/runs.txt
 	@while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
 	  $(SIMULATE) $< $$run +period_ns=0.889 > $(CI_DIR)/bench/$$name.log 2>&1; \

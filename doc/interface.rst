@@ -241,7 +241,8 @@ The ring is a shift register of 74 bits, ``chain[73:0]``, on ``ring_clk``.
      - 0
      - status, loaded by capture
    * - [31:16]
-     - error count: protocol errors, modulo 2**16
+     - error count: protocol errors since the last capture, saturating
+       at 65,535 (release 1.0: since the last core reset, modulo 2**16)
      - 0
      - status, loaded by capture
    * - [49:32]
@@ -271,9 +272,11 @@ handshake is idle.
 * Update: ``chain[73:32]`` of that edge, before any shift of the same edge, is
   copied into the shadow, and the update handshake starts. The core copies the
   shadow into its active configuration, unless it is in reset.
-* Capture: the core copies its two counters into the hold register. When the
-  acknowledge reaches the ring, ``chain[31:0]`` takes the hold register at one
-  edge; a shift in that same cycle is lost for the whole chain.
+* Capture: the core copies its two counters into the hold register and
+  restarts the error count from the errors of that cycle, as the
+  specification gives in section Status counters. When the acknowledge
+  reaches the ring, ``chain[31:0]`` takes the hold register at one edge; a
+  shift in that same cycle is lost for the whole chain.
 * Update and capture in the same cycle start both handshakes, which run
   independently.
 * A command whose handshake is busy is ignored.

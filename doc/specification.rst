@@ -601,6 +601,57 @@ chain's status part when the synchronized acknowledge rises. A command that
 arrives while its handshake is still busy is ignored. Each CU takes the
 active configuration when its header is accepted.
 
+Status counters
+---------------
+
+The core keeps two 16-bit counters on ``clk``, cleared by ``rst_n``. The
+decision count adds one for each decision word that transfers on the
+``dec_`` handshake and wraps modulo 2**16. The error count adds one for each
+protocol error (interface manual, section Cases that meet on one resource)
+and saturates at 65,535. An error is counted at the ``clk`` edge after the
+edge at which its beat transfers, and at most one error and one decision are
+counted at an edge.
+
+The capture edge is the ``clk`` edge at which the core sees the synchronized
+capture request rise. At that edge the hold register takes both counts as
+they stood before it, and the error count takes the number of errors counted
+at that edge, 0 or 1. Every error is so counted exactly once, either in a
+captured value or in the count after that capture. A capture never changes
+the decision count.
+
+.. list-table:: Error count around a capture edge c
+   :header-rows: 1
+
+   * - Case
+     - Hold register, error part
+     - Error count after edge c
+   * - Error counted at edge c - 1 only
+     - includes it
+     - 0
+   * - Error counted at edge c
+     - excludes it
+     - 1
+   * - Error counted at edge c + 1 only
+     - excludes it
+     - 0 after c, 1 after c + 1
+   * - Errors counted at c - 1, c and c + 1
+     - includes the one at c - 1
+     - 1 after c, 2 after c + 1
+   * - Count at 65,535, error at edge c
+     - 65,535
+     - 1
+   * - Count at 65,535, error outside a capture
+     - no change
+     - stays 65,535
+   * - Capture edge while the core is in reset
+     - 0, as is the decision part
+     - 0
+
+Release 1.0 differs in the error count only: it wraps modulo 2**16, counts
+errors since the last ``rst_n`` and is not changed by a capture. Release 1.1
+makes the change as an engineering change on the routed block of release
+1.0, whose function this manual otherwise gives unchanged.
+
 Command spacing
 ---------------
 
