@@ -321,6 +321,25 @@ foreach {edge patterns first last} $pin_groups {
   }
 }
 
+# spare cell groups, where the layout has them
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([a-z]+)_} [plain_name $inst] -> group]} {
+    set box [$inst getBBox]
+    dict lappend spare_groups $group [um [$box xMin]] [um [$box yMin]]
+  }
+}
+dict for {group points} $spare_groups {
+  set xs [lmap {x y} $points {set x}]
+  set ys [lmap {x y} $points {set y}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set x1 [expr {[tcl::mathfunc::max {*}$xs] + 1.0}]
+  set y1 [expr {[tcl::mathfunc::max {*}$ys] + 0.27}]
+  add_label -position [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -anchor center -color white -size 12 "\u25c6"
+  puts [format "units: spare group %s of %d cells in (%.1f %.1f %.1f %.1f) um" $group [expr {[llength $points] / 2}] $x0 $y0 $x1 $y1]
+}
+
 set legend_x [expr {[um [$die xMax]] * (1.0 - $notch_width_share) + 3.0}]
 set legend_y [expr {[um [$die yMax]] - 8.0}]
 foreach {unit patterns group color label} $units {
@@ -330,6 +349,11 @@ foreach {unit patterns group color label} $units {
 }
 add_label -position [list $legend_x $legend_y] -anchor "left center" -color #a0a0a0 -size 11 "\u2588\u2588"
 add_label -position [list [expr {$legend_x + 7.0}] $legend_y] -anchor "left center" -color white -size 10 "clock and scan-enable trees"
+if {[dict size $spare_groups] > 0} {
+  set legend_y [expr {$legend_y - 7.0}]
+  add_label -position [list [expr {$legend_x + 1.5}] $legend_y] -anchor "left center" -color white -size 12 "\u25c6"
+  add_label -position [list [expr {$legend_x + 7.0}] $legend_y] -anchor "left center" -color white -size 10 "spare cell group"
+}
 
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
