@@ -79,13 +79,16 @@ signoff-early: $(PLACED_DEF)
 signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
-# what CI runs; the sign-off's own checks take eight cores there, since CI runs alone
+# what CI runs, release 1.1's bench on its patched copy last; the sign-off's
+# own checks take eight cores there, since CI runs alone
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) signoff-early
 	$(MAKE) layout-check
+	$(MAKE) eco-source
+	signoff run signoff/tse-1.1.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.1
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff
