@@ -399,6 +399,57 @@ its estimated overflow rose from 2 to 12 tracks. The flow keeps no padding,
 because the corner is not over its target and the empty window costs
 neither routing nor timing at placement.
 
+Spare cells
+===========
+
+Release 1.1 places eight groups of spare cells, one in each unit, so that a
+later fix can be made in metal alone. Each group has 12 cells: a tie-low
+cell, two scan flops (``SDFHx1``), two ``NAND2x1``, two ``NOR2x1``, two
+``INVx1``, two ``BUFx2`` and one ``AOI22x1``. Every input of a group, the
+flops' clock, scan enable and scan input among them, is tied to the group's
+own tie-low cell, and the outputs are left open. The spare flops are
+therefore outside the clock tree and the scan chains, and a fix that uses one
+connects its clock and scan pins as needed. The group is placed at the median
+position of the unit's registers and legalized with every other cell locked
+(``eco/functional.tcl``). Spares are named ``spare_UNIT_KIND_N``, are FIRM
+and marked do-not-touch, and timing repair leaves them alone.
+
+.. list-table:: Spare groups of release 1.1 (routed block of the change)
+   :header-rows: 1
+
+   * - Group
+     - Unit
+     - Box (um)
+   * - ``spare_intake_*``
+     - intake
+     - 5.1 to 7.3, 78.3 to 83.4
+   * - ``spare_row_*``
+     - row lanes and kernel
+     - 69.1 to 72.3, 148.5 to 149.9
+   * - ``spare_transposer_*``
+     - transposer
+     - 70.5 to 73.5, 126.4 to 128.2
+   * - ``spare_column_*``
+     - column lanes and kernel
+     - 96.6 to 99.4, 43.2 to 44.8
+   * - ``spare_secondary_*``
+     - secondary transform
+     - 162.7 to 166.9, 32.1 to 40.2
+   * - ``spare_cost_*``
+     - quantize and cost
+     - 49.0 to 52.4, 34.3 to 36.2
+   * - ``spare_decision_*``
+     - decision
+     - 139.1 to 142.3, 3.5 to 5.4
+   * - ``spare_ring_*``
+     - ring
+     - 13.2 to 15.5, 32.1 to 34.8
+
+.. image:: units-1.1.png
+
+The picture of release 1.1 (``make eco-pictures``) colours the units as above
+and marks each spare group with a diamond. The 96 spare cells take 12.0 um2.
+
 Scan
 ====
 

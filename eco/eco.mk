@@ -112,7 +112,7 @@ $(ECO_HANDOFF_DIR)/MANIFEST.tsv: $(ECO_HANDOFF_VIEWS:%=$(ECO_HANDOFF_DIR)/%) $(E
 	  done; } > $(@F).new && mv $(@F).new $(@F)
 	@echo "views: manifest of $$(($$(wc -l < $@) - 2)) files in $@"
 
-.PHONY: eco-gds eco-handoff own-checks-1.1 signoff-1.1 release-1.1 eco-pictures
+.PHONY: eco-gds eco-handoff own-checks-1.1 signoff-1.1 release-1.1 eco-pictures eco-hold-report eco-integration-report
 
 eco-gds: $(ECO_GDS)
 eco-handoff: $(ECO_HANDOFF_DIR)/MANIFEST.tsv
@@ -148,3 +148,24 @@ $(ECO_UNITS_PICTURE): $(ECO_FLOW_DIR)/9_eco.def flow/units_picture.tcl flow/sett
 	@grep '^units:' $(ECO_FLOW_DIR)/logs/units_picture.log
 
 eco-pictures: $(ECO_LAYOUT_PICTURE) $(ECO_UNITS_PICTURE)
+
+# hold buffers by class and the integration figures, on the change's database
+eco-hold-report: $(ECO_FLOW_DIR)/9_eco.odb
+	LAYOUT_DIR=$(ECO_FLOW_DIR) LAYOUT_HOLD_STAGE=9_eco $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/hold_report.tcl > $(ECO_FLOW_DIR)/logs/hold_9_eco.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/hold_9_eco.log; exit 1; }
+	@grep '^hold:' $(ECO_FLOW_DIR)/logs/hold_9_eco.log
+
+ECO_INTEGRATION_REPORT := $(ECO_FLOW_DIR)/reports/integration.txt
+
+$(ECO_INTEGRATION_REPORT): flow/integration_report.tcl $(ECO_FLOW_DIR)/9_eco.odb $(ECO_FLOW_DIR)/9_eco.spef runs/signoff.csv \
+    $(LAYOUT_COMMON) | eco-bench
+	@rm -f $@
+	@for corner in $(INTEGRATION_CORNERS); do \
+	  log=$(ECO_FLOW_DIR)/logs/integration_$$corner.log; \
+	  LAYOUT_DIR=$(ECO_FLOW_DIR) LAYOUT_CORNER=$$corner INTEGRATION_PART=$(ECO_FLOW_DIR)/reports/integration_$$corner.txt \
+	    INTEGRATION_BENCH_LOG=$(ECO_DIR)/ci/bench/test=latency.log $(RUN_LAYOUT) $(LAYOUT_THREADS) flow/integration_report.tcl > $$log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $$log || tail -5 $$log; echo "FAIL: integration report at $$corner, log in $$log"; exit 1; }; \
+	done
+	@for corner in $(INTEGRATION_CORNERS); do echo "# $$corner"; cat $(ECO_FLOW_DIR)/reports/integration_$$corner.txt; done > $@
+	@echo "integration: $$(wc -l < $@) lines in $@"
+
+eco-integration-report: $(ECO_INTEGRATION_REPORT)

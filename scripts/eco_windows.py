@@ -1,0 +1,121 @@
+"""DRC windows of 10 um that hold a cell or a wire changed by the functional
+change, and those of them that a sign-off's DRC draw checked."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import pya
+
+WINDOW_UM = 10.0
+SKIPPED = ("FILLER",)
+
+
+def sections(path):
+    text = Path(path).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    components = {}
+    body = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|LOCKED) \( (-?\d+) (-?\d+) \)", body, re.M):
+        name, master, x, y = match.groups()
+        components[name] = (master, int(x), int(y))
+    nets = {}
+    body = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    for block in re.split(r"\n\s*- ", body)[1:]:
+        name = block.split(None, 1)[0]
+        nets[name] = block
+    return units, components, nets
+
+
+def net_boxes(block):
+    boxes = []
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+        points = []
+        last = None
+        for x, y in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", statement):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            points.append((x, y))
+            last = (x, y)
+        for start, end in zip(points, points[1:] or points):
+            boxes.append((min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1])))
+    return boxes
+
+
+def windows_of(box, units):
+    x0, y0, x1, y1 = (value / units for value in box)
+    return {(column, row)
+            for column in range(int(x0 // WINDOW_UM), int(x1 // WINDOW_UM) + 1)
+            for row in range(int(y0 // WINDOW_UM), int(y1 // WINDOW_UM) + 1)}
+
+
+def checked_windows(folder):
+    found = {}
+    for path in sorted(Path(folder).glob("window*.gds")):
+        layout = pya.Layout()
+        layout.read(str(path))
+        top = layout.top_cell()
+
+        # the window's GDS keeps every shape that touches it, straps across
+        # the die among them, so the window is where most small shapes lie
+        counts = {}
+        for layer in layout.layer_indexes():
+            for shape in top.shapes(layer).each():
+                box = shape.dbbox()
+                if box.width() < 1.0 and box.height() < 1.0:
+                    center = box.center()
+                    key = (int(center.x // WINDOW_UM), int(center.y // WINDOW_UM))
+                    counts[key] = counts.get(key, 0) + 1
+        if not counts:
+            raise SystemExit(f"{path} holds no small shape")
+        found[max(counts, key=counts.get)] = path.name
+    if not found:
+        raise SystemExit(f"no window GDS in {folder}")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("start_def")
+    parser.add_argument("final_def")
+    parser.add_argument("--drc", nargs="*", default=[], help="DRC folders of sign-off runs")
+    arguments = parser.parse_args()
+
+    units, start_cells, start_nets = sections(arguments.start_def)
+    final_units, final_cells, final_nets = sections(arguments.final_def)
+    if units != final_units:
+        raise SystemExit("the two DEFs have different units")
+
+    changed = {}
+    for name, (master, x, y) in final_cells.items():
+        if master.startswith(SKIPPED) or start_cells.get(name) == (master, x, y):
+            continue
+        for window in windows_of((x, y, x + 1, y + 1), units):
+            changed.setdefault(window, set()).add("cell")
+    for name, (master, x, y) in start_cells.items():
+        if name not in final_cells and not master.startswith(SKIPPED):
+            for window in windows_of((x, y, x + 1, y + 1), units):
+                changed.setdefault(window, set()).add("removed cell")
+    rerouted = [name for name, block in final_nets.items() if start_nets.get(name) != block]
+    for name in rerouted:
+        for box in net_boxes(final_nets[name]):
+            for window in windows_of(box, units):
+                changed.setdefault(window, set()).add("net")
+
+    checked = {}
+    for folder in arguments.drc:
+        for window in checked_windows(folder):
+            checked.setdefault(window, []).append(folder)
+
+    print(f"windows: {len(rerouted)} nets rerouted or new, {len(changed)} windows of {WINDOW_UM:.0f} um changed")
+    print("window\tx_um\ty_um\tchanges\tchecked_by")
+    for window in sorted(changed, key=lambda item: (item[1], item[0])):
+        column, row = window
+        print(f"{column},{row}\t{column * WINDOW_UM:.0f}\t{row * WINDOW_UM:.0f}\t{' '.join(sorted(changed[window]))}\t"
+              f"{' '.join(checked.get(window, [])) or '-'}")
+    covered = sum(1 for window in changed if window in checked)
+    print(f"windows: {covered} of {len(changed)} changed windows checked by the DRC draws given")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
