@@ -118,11 +118,18 @@ eco-gds: $(ECO_GDS)
 eco-handoff: $(ECO_HANDOFF_DIR)/MANIFEST.tsv
 
 # the own checks on the change's database, netlist, RTL and views
+ECO_RTL_FILES = $(shell sed -e 's@\(#\|//\).*@@' $(ECO_FILE_LIST) 2>/dev/null)
+ECO_HANDOFF_VARS = HANDOFF_ODB=$(ECO_HANDOFF_DIR)/tse.odb HANDOFF_DEF=$(ECO_HANDOFF_DIR)/tse.def \
+  HANDOFF_GDS=$(ECO_HANDOFF_DIR)/tse.gds HANDOFF_LEF=$(ECO_HANDOFF_DIR)/tse.lef HANDOFF_OVERLAP=$(ECO_HANDOFF_DIR)/tse_overlap.lef \
+  HANDOFF_LIBERTY="$(VIEW_CORNERS:%=$(ECO_HANDOFF_DIR)/tse_%.lib)" HANDOFF_NETLIST=$(ECO_HANDOFF_DIR)/tse.v \
+  HANDOFF_SDC="$(ECO_HANDOFF_DIR)/tse_func.sdc $(ECO_HANDOFF_DIR)/tse_shift.sdc" \
+  HANDOFF_SPEF="$(VIEW_CORNERS:%=$(ECO_HANDOFF_DIR)/tse_%.spef)" HANDOFF_SLOTS=$(ECO_HANDOFF_DIR)/tse_slots.tsv \
+  HANDOFF_MANIFEST=$(ECO_HANDOFF_DIR)/MANIFEST.tsv
+
 own-checks-1.1: $(ECO_FILE_LIST)
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_FLOW_DIR)/9_eco.v CHECK_DB=$(ECO_FLOW_DIR)/9_eco.odb \
-	  SLOT_DBS=$(ECO_FLOW_DIR)/9_eco.odb HANDOFF_DIR=$(ECO_HANDOFF_DIR) CHECK_DIR=$(ECO_DIR)/checks \
-	  CHECK_RTL="$$(sed -e 's@\(#\|//\).*@@' $(ECO_FILE_LIST))" CHECK_FILE_LIST=$(ECO_FILE_LIST) \
-	  CHECK_STAGES=$(ECO_SYNTH_DIR)/stages
+	  SLOT_DBS=$(ECO_FLOW_DIR)/9_eco.odb CHECK_DIR=$(ECO_DIR)/checks CHECK_RTL="$(ECO_RTL_FILES)" \
+	  CHECK_FILE_LIST=$(ECO_FILE_LIST) CHECK_STAGES=$(ECO_SYNTH_DIR)/stages $(ECO_HANDOFF_VARS)
 
 # the sign-off of release 1.1, and its release bars, then the own checks
 ECO_SIGNOFF := signoff run signoff/tse-1.1.toml -j 4

@@ -102,11 +102,19 @@ with open(args.expectation, "w") as expectation:
 
 if len(listed) != sum(len(members) for members in chains.values()):
     faults.append("a flop is listed more than once")
-unlisted = flops - listed
+# spare flops, every input tied and the output unread, stand off the chains
+loads = collections.Counter(net for name in cells for pin, net in pins[name].items() if pin not in OUTPUTS)
+tied = {net for net, (name, pin) in driver.items() if cells[name].startswith("TIE")}
+spares = {name for name in flops - listed
+          if all(pins[name].get(pin) in tied for pin in ("CLK", "D", "SE", "SI"))
+          and loads[pins[name].get("QN")] == 0}
+if spares:
+    print(f"scan: {len(spares)} spare flops with every input tied and no load, off the chains")
+unlisted = flops - listed - spares
 if unlisted:
     faults.append(f"{len(unlisted)} scan flops on no listed chain, such as {sorted(unlisted)[0]}")
 for fault in faults[:20]:
     print(f"FAIL: {fault}")
 if faults:
     fail(f"the netlist and the chain list differ, {len(faults)} found")
-print(f"scan: {len(flops)} flops on 9 chains, each hop as listed")
+print(f"scan: {len(flops - spares)} flops on 9 chains, each hop as listed")
