@@ -28,6 +28,14 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # equivalence of a netlist with the RTL: netlist, stages, work folder, file list
 PROVE_EQUAL = tools/eqcheck/run.sh
 
+# the same for the final netlist in the own checks, on eight threads; the
+# search stops at 900 s, before the checks' time-out, so that its report
+# is still written
+PROVE_EQUAL_FINAL = env EQUIV_THREADS=8 EQUIV_WALL_S=900 tools/eqcheck/run.sh
+
+# compare points from the report of a proof: work folder, exit status, list
+EQUIV_POINTS = python3 tools/eqcheck/points.py
+
 # one bench run: file list, then plusargs
 SIMULATE = $(POPPY) sim --threads 4 --build-threads 4 --top tb --seed 1 -f
 
