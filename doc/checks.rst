@@ -4,7 +4,8 @@ Own checks
 
 The sign-off command leaves a few things unjudged for this block: scan shift
 through the chains, unknown values after reset, the lane slots after routing,
-the SLVT share and the hand-off views. ``make own-checks`` runs the checks
+the SLVT share, the hand-off views and a full proof of the final netlist
+against the RTL. ``make own-checks`` runs the checks
 below, which ``scripts/signoff.mk`` defines, and prints the result and run
 time of each. Every check is also a target of its own. Each one prints
 ``FAIL`` and exits nonzero when a file that it reads is missing, a report
@@ -82,6 +83,12 @@ Checks
        OVERLAP covers the square, one with an M4 obstruction in the notch,
        and the fault ``shape_in_notch``, a 1 um square of M4 obstruction put
        in the middle of the notch
+   * - ``check-equiv-final``
+     - the netlist, the RTL file list and the synthesis stages
+     - the equivalence checker proves the netlist equal to the RTL, exits 0,
+       and its report has every compare point proved
+     - a netlist copy in which the NAND2 ahead of
+       ``u_row.u_transposer.pw_data_a[11]`` was made a NOR2
 
 Each kind of view is parsed as far as its kind shows:
 
@@ -184,12 +191,100 @@ the square failed on the L, on the notch (``an obstruction on OVERLAP at
 addition fails before the views are read, and a file that is not LEF stops
 the layout tool, which the target reports as a failure.
 
+Equivalence with the RTL
+------------------------
+
+The sign-off proves the final netlist equal to the synthesized one. Against
+the RTL it proves all but the column lane products, 936 of its 47,956 compare
+points, which rest on random cycles. ``check-equiv-final`` proves the final
+netlist against the RTL with the equivalence checker, in the same job that CI
+runs on the placed netlist (``make equiv``), on eight threads. The synthesis
+stages guide the search, and they must come from a synthesis of the same RTL.
+The proof is a single verdict over all compare points, so a point counts as
+proved only when the checker exits 0.
+
+The check fails on a difference, on no answer within the checker's search
+budget of 900 s or the checks' time-out of 1200 s, on a missing input, and on
+a report that is missing or cannot be read. It prints the verdict, the number
+of compare points, proved, differing and undecided, the assumptions of the
+proof, the run time and memory, and then every point that is not proved. The
+same lines go to ``build/checks/equiv_final/points.txt``, and the output of
+the run to ``proof.log`` beside it. A point that differs or stays undecided
+is printed by name where the report names it, and otherwise counted
+(``undecided: 1173, not named in the report``).
+
+The checker counts its own compare points, 1,195 in all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Points
+     - Count
+   * - outputs, without ``scan_out``
+     - 67
+   * - macro input pins
+     - 600
+   * - clock gate inputs (``CLK``, ``ENA`` and ``SE`` of 176 gates)
+     - 528
+
+Registers are not compared one to one. The checker pairs them as the proof
+needs, so a product register is covered through the outputs and macro pins
+that it reaches. The proof holds with ``scan_en`` at 0, and clock glitches
+and crossings are not checked, as in CI.
+
+On the final netlist of release 1.0 (``build/flow/9_eco.v``) the check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Points proved
+     - Run time
+     - Memory
+   * - final netlist of release 1.0
+     - equivalent
+     - 1,195 of 1,195
+     - 23 s
+     - 2.1 GB
+   * - copy with the NOR2 above
+     - not equivalent
+     - 0 of 1,195
+     - 131 s
+     - 2.4 GB
+   * - final netlist of release 1.0, against the RTL and stages of release
+       1.1
+     - no answer within the budget
+     - 0 of 1,195
+     - 13 min
+     - 2.4 GB
+   * - synthesized netlist of release 1.1, against the same
+     - equivalent
+     - 1,195 of 1,195
+     - 25 s
+     - 2.2 GB
+
+On the bad copy the checker found a difference at
+``u_plane_a0.u_macro.wd_in[11]`` in frame 162 and named
+``u_row.u_transposer.pw_data_a[11]`` as the suspect. The check printed::
+
+   points: 1195 in all, 0 proved, 22 differ, 1173 undecided
+   differs in frame 162: u_plane_a0.u_macro.wd_in[11]
+   FAIL: 0 of 1195 compare points proved
+
+followed by 15 more differing points by name, a count of 6 that the report
+does not name, and the suspect cells. Release 1.1 changes the RTL, so the
+netlist of release 1.0 must fail against it. It did, but as undecided after
+the full search budget rather than as a difference, and a changed RTL can
+therefore take 13 minutes to fail.
+
 Faults
 ------
 
-Every check above has a fault in the sign-off configuration, which the
-sign-off's ``faults`` check plants in a copy of the project and its build.
-The check must then fail and print the text given with the fault. A fault is a
+Every check above but ``check-equiv-final`` has a fault in the sign-off
+configuration, which the sign-off's ``faults`` check plants in a copy of the
+project and its build. The check must then fail and print the text given with
+the fault. A fault is a
 patch or a short script in ``tests/faults``, which damages a built file of the
 copy in place, so no fault needs a new layout. The same list holds a fault for
 each serious finding of the design review table that a testbench run covers
@@ -223,6 +318,10 @@ fails it. Each input is a make variable that can be set on the command line.
      - ``build/flow/9_eco.odb``, else ``build/flow/6_detail_place.odb``
    * - ``CHECK_CHAINS``
      - ``build/flow/scan_chains.tsv``
+   * - ``CHECK_FILE_LIST``
+     - ``rtl/files.f``
+   * - ``CHECK_STAGES``
+     - ``build/synth/stages``
    * - ``SLOT_DBS``
      - ``6_detail_place.odb``, ``8_route.odb`` and ``9_eco.odb`` in
        ``build/flow``
@@ -238,6 +337,10 @@ fails it. Each input is a make variable that can be set on the command line.
    * - ``HANDOFF_LIBERTY``, ``HANDOFF_SPEF``, ``HANDOFF_SDC``
      - ``tse_ss``, ``tse_ff`` and ``tse_tt`` with ``.lib`` and ``.spef``,
        and ``tse_func.sdc`` and ``tse_shift.sdc``
+
+For release 1.1 the equivalence check takes
+``CHECK_FILE_LIST=build/eco/src/rtl/files.f`` and
+``CHECK_STAGES=build/eco/synth/stages``.
 
 The kit models its cells in RVT alone, so the simulations read copies renamed
 to the LVT and SLVT names in ``build/checks/cells``. Scratch files and logs go

@@ -7,6 +7,8 @@ CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_DIR)/9_eco.v) $(FLOW_DIR)/6_detai
 CHECK_DB ?= $(firstword $(wildcard $(FLOW_DIR)/9_eco.odb) $(FLOW_DIR)/6_detail_place.odb)
 CHECK_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
 CHECK_RTL ?= $(RTL_FILES)
+CHECK_FILE_LIST ?= $(FILE_LIST)
+CHECK_STAGES ?= $(SYNTH_DIR)/stages
 SLOT_DBS ?= $(FLOW_DIR)/6_detail_place.odb $(FLOW_DIR)/8_route.odb $(FLOW_DIR)/9_eco.odb
 
 # hand-off views, all from build/handoff: a missing one fails
@@ -55,9 +57,9 @@ define need_inputs
 	@test -s "$(CHECK_NETLIST)" || { echo "FAIL: no netlist $(CHECK_NETLIST)"; exit 1; }
 endef
 
-.PHONY: own-checks check-scan-shift check-xprop check-slots check-slvt-util check-handoff check-notch
+.PHONY: own-checks check-scan-shift check-xprop check-slots check-slvt-util check-handoff check-notch check-equiv-final
 
-OWN_CHECKS := check-scan-shift check-xprop check-slots check-slvt-util check-handoff
+OWN_CHECKS := check-scan-shift check-xprop check-slots check-slvt-util check-handoff check-equiv-final
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # each check in a make of its own, so that a failure stops none of the others
@@ -135,4 +137,24 @@ check-notch:
 	  if [ $$status -ne 0 ] || ! grep -q '^notch: [0-9]* checks passed' $(CHECK_DIR)/notch/notch.log; then \
 	    grep -q '^FAIL' $(CHECK_DIR)/notch/notch.log || tail -5 $(CHECK_DIR)/notch/notch.log; \
 	    echo "FAIL: notch check of $(HANDOFF_LEF), log in $(CHECK_DIR)/notch/notch.log"; exit 1; \
+	  fi
+
+# the final netlist proved equal to the RTL, the synthesis stages guiding the
+# search; the proof's own folder is emptied on every run, so the log and the
+# list of points stay beside it
+EQUIV_FINAL_DIR := $(CHECK_DIR)/equiv_final
+
+check-equiv-final:
+	@test -s "$(CHECK_NETLIST)" || { echo "FAIL: no netlist $(CHECK_NETLIST)"; exit 1; }
+	@test -s "$(CHECK_FILE_LIST)" || { echo "FAIL: no RTL file list $(CHECK_FILE_LIST)"; exit 1; }
+	@test -n "$$(ls -A $(CHECK_STAGES) 2>/dev/null)" || { echo "FAIL: no synthesis stages in $(CHECK_STAGES)"; exit 1; }
+	@echo "equiv-final: $(CHECK_NETLIST) against $(CHECK_FILE_LIST), stages from $(CHECK_STAGES)"
+	@mkdir -p $(EQUIV_FINAL_DIR) && rm -f $(EQUIV_FINAL_DIR)/points.txt
+	@timeout $(CHECK_TIMEOUT) $(PROVE_EQUAL_FINAL) $(CHECK_NETLIST) $(CHECK_STAGES) $(EQUIV_FINAL_DIR)/proof $(CHECK_FILE_LIST) \
+	    > $(EQUIV_FINAL_DIR)/proof.log 2>&1; status=$$?; \
+	  if [ $$status -eq 124 ]; then echo "FAIL: no result within $(CHECK_TIMEOUT) s"; fi; \
+	  $(EQUIV_POINTS) $(EQUIV_FINAL_DIR)/proof $$status $(EQUIV_FINAL_DIR)/points.txt; listed=$$?; \
+	  if [ $$status -ne 0 ] || [ $$listed -ne 0 ]; then \
+	    tail -3 $(EQUIV_FINAL_DIR)/proof.log; \
+	    echo "FAIL: equivalence of $(CHECK_NETLIST) with the RTL, exit $$status, log in $(EQUIV_FINAL_DIR)/proof.log"; exit 1; \
 	  fi
