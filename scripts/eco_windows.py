@@ -42,6 +42,15 @@ def net_boxes(block):
     return boxes
 
 
+def layer_statements(block):
+    statements = {}
+    for statement in re.split(r"\+ ROUTED|\bNEW\b", block)[1:]:
+        words = statement.split()
+        if words:
+            statements.setdefault(words[0], []).append(" ".join(words))
+    return {layer: sorted(items) for layer, items in statements.items()}
+
+
 def windows_of(box, units):
     x0, y0, x1, y1 = (value / units for value in box)
     return {(column, row)
@@ -101,6 +110,19 @@ def main():
         for box in net_boxes(final_nets[name]):
             for window in windows_of(box, units):
                 changed.setdefault(window, set()).add("net")
+
+    layers = {}
+    for name in rerouted:
+        before = layer_statements(start_nets.get(name, ""))
+        after = layer_statements(final_nets[name])
+        for layer in set(before) | set(after):
+            if before.get(layer) != after.get(layer):
+                layers[layer] = layers.get(layer, 0) + 1
+    for layer in sorted(layers):
+        print(f"layers: {layer} changed on {layers[layer]} nets")
+    base = sum(1 for name, (master, x, y) in final_cells.items()
+               if not master.startswith(SKIPPED) and start_cells.get(name) != (master, x, y))
+    print(f"layers: base layers changed by {base} added or moved cells")
 
     checked = {}
     for folder in arguments.drc:
