@@ -25,7 +25,8 @@ Checks
      - the netlist, ``build/flow/scan_chains.tsv``, the kit's cell models and
        ``tb/fakeram_256x64.sv``
      - every hop of the chain list is found in the netlist, through buffers
-       and inverters only, every scan flop is on a listed chain, and a
+       and inverters only, every scan flop but a spare is on a listed chain,
+       and a
        simulation with ``scan_en`` high and both clocks at 10 ns shifts a
        pattern and its complement through each of the nine chains and sees
        each bit at ``scan_out`` after as many edges as the chain has flops,
@@ -293,6 +294,27 @@ backlog, the ring acknowledges held off in the core reset and the discarded
 quadrant energy), each caught by its run, and a synchronizer cut to one stage,
 which the crossings check finds on the resynthesized netlist. The faults check
 takes about 11 minutes on four threads.
+
+Release 1.1
+-----------
+
+``make own-checks-1.1`` runs the same checks on the functional change of
+release 1.1: its netlist and database in ``build/eco/flow``, its views in
+``build/eco/handoff``, the patched RTL in ``build/eco/src`` and the stages of
+its synthesis. The slot check reads the changed database alone, since the
+placed and routed databases are those of release 1.0. The chain list is
+release 1.0's, as the change leaves the chains alone.
+
+The scan check passes a spare flop, one whose clock, data, scan input and
+scan enable are all driven by a tie cell and whose output nobody reads, and
+prints their count (16 in release 1.1). A copy of the change's netlist in
+which one spare flop took ``scan_en`` at its scan input failed the check,
+with that flop on no listed chain.
+
+The configuration of release 1.1 adds three faults: the patch with the
+wrapping count kept and the restart of the count one cycle after the capture
+edge, both caught by the bench's ``status`` run, and a start cell moved by a
+site in the change's DEF, caught by the sign-off's frozen check.
 
 Clock slew
 ----------

@@ -13,6 +13,66 @@ integration-report`` and from a recorded run of the sign-off checks on that
 routed block, whose layout the whole sign-off run of commit 7385b9e rebuilds
 unchanged.
 
+Release 1.1
+===========
+
+Release 1.1 changes the ring's error count by an engineering change on the
+routed block of release 1.0 (``doc/release-1.1.rst``). ``make eco-handoff``
+writes its views to ``build/eco/handoff/`` under the same names. Its ports,
+pins, outline, constraints, clock tree and slot report are those of release
+1.0, and every cell of release 1.0 but 34 dead gates keeps its place, so the
+sections below hold for both releases except where this section gives the
+figure of release 1.1.
+
+.. list-table:: Status part of the ring, release 1.1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Reset
+     - Access
+   * - [15:0]
+     - decision count: decisions transferred since the last core reset,
+       modulo 2**16
+     - 0
+     - status, loaded by capture
+   * - [31:16]
+     - error count: protocol errors since the last capture, saturating at
+       65,535; a capture restarts it from the errors of the capture cycle
+     - 0
+     - status, loaded by capture
+
+In release 1.0 the error count counts since the last core reset, modulo
+2**16, and a capture does not change it. Firmware that reads the count at
+long intervals therefore reads each error once with release 1.1, and a
+reading of 65,535 means at least that many.
+
+.. list-table:: Figures of release 1.1 (runs/009)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup at SS, ``func``
+     - +37.5 ps
+     - +37.5 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +5.6 ps
+     - +6.6 ps
+   * - Cells, taps and fill aside
+     - 59,410
+     - 59,693, with 96 spare cells
+   * - Power at TT on the workload
+     - 72.49 mW
+     - 72.50 mW
+   * - Static drop on VDD and VSS
+     - 0.65% and 0.54%
+     - 0.65% and 0.54%
+
+Spare cells stand in eight groups, one in each unit (floorplan manual,
+section Spare cells), for a later fix in metal alone. Their inputs are tied
+low and their outputs are open.
+
 Views
 =====
 
@@ -282,8 +342,8 @@ intake's set metadata to the cost unit's slot metadata
 (``u_intake.buffer_meta[1].meta[80]`` to ``u_cost.slot_meta[1].value[80]``).
 The block has 59,410 cells in 10,802.8 um2, 474 mm of signal wire and no
 router violation. The static drop is 0.65% on VDD (4.56 mV) and 0.54% on VSS
-at 72.5 mW at TT, with 3.5 mW a macro. The whole sign-off and release runs of
-commit 7385b9e (runs/008) passed every check on this layout, with the same
+at 72.5 mW at TT, with 6.66 mW a macro (its view's 3.16 mW and the
+specification's 3.5 mW). The whole sign-off and release runs of commit 7385b9e (runs/008) passed every check on this layout, with the same
 slacks. Their clocks check gave a worst clock-pin slew of 39.2 ps at TT and
 port registers at most 19.1 ps from the mean arrival of ``clk`` at SS.
 
@@ -372,7 +432,7 @@ Supply
      - VDD at x = 1.14 + 10.8 k um, VSS at 3.94 + 10.8 k um
      - report
    * - Power at TT on the workload run
-     - 72.5 mW a block, 1.16 W for sixteen, 3.5 mW of it a macro
+     - 72.5 mW a block and 1.16 W for sixteen, by part in the table below
      - sign-off
    * - Leakage at TT
      - 1.16 mW a block, of which 1.03 mW in the macros; 18.6 mW for sixteen
@@ -383,6 +443,42 @@ Supply
    * - Static drop inside the block, from its M9 pins
      - 0.65% on VDD (4.56 mV) and 0.54% on VSS
      - sign-off
+
+The sign-off's power check gives the block's power on the workload run by
+part. For each macro it adds the 3.5 mW that the specification sets for the
+drop to what the macro's typical view gives on the workload.
+
+.. list-table:: Power at TT on the workload run, release 1.1 (release 1.0 within 0.01 mW)
+   :header-rows: 1
+
+   * - Part
+     - Block (mW)
+     - Sixteen blocks (mW)
+   * - Macros, from their view (3.16 mW each, 0.13 mW of it leakage)
+     - 25.26
+     - 404.2
+   * - Macros, the specification's 3.5 mW each
+     - 28.00
+     - 448.0
+   * - Clock tree and clock pins
+     - 5.01
+     - 80.1
+   * - Registers
+     - 8.38
+     - 134.1
+   * - Logic
+     - 5.85
+     - 93.5
+   * - Total
+     - 72.50
+     - 1,160
+   * - Leakage, included above (standard cells 0.14, macros 1.03)
+     - 1.17
+     - 18.8
+
+The static drop was computed at the total of 72.5 mW, so each macro counts
+with 6.66 mW, its view's figure and the specification's together. The
+standard cells take 19.2 mW of it.
 
 The specification allows a static drop of 3% per rail. The block takes 0.65%
 of it on VDD and 0.54% on VSS, so the top's grid and bumps down to the
@@ -464,13 +560,20 @@ FF, after the 8 ps of hold uncertainty in its constraints.
      - 0.4 to 2.4 (sign-off -0.4 to 1.6)
      - the same paths
 
-This is a risk for the chip. At sign-off the block keeps +5.6 ps of hold at
-FF, which is less than the 6 ps that flat timing at a top can take away, so
-the block's own timing cannot show that hold is met once the block sits in
-the top. The top must time the block flat, with ``tse.v`` and
-``tse_ff.spef``, and not through the timing views alone. A hold miss found
-there lies inside the hardened block and must be repaired in the block's own
-layout.
+For release 1.0 this is a risk for the chip. At sign-off the block keeps
++5.6 ps of hold at FF, which is less than the 6 ps that flat timing at a top
+can take away, so the block's own timing cannot show that hold is met once
+the block sits in the top. With release 1.0 the top must time the block
+flat, with ``tse.v`` and ``tse_ff.spef``, and not through the timing views
+alone.
+
+Release 1.1 repairs hold on its extracted wires to a margin of 9 ps, and the
+sign-off reads +6.6 ps at FF in both modes (runs/009). That covers the 6 ps,
+so with release 1.1 the timing views suffice for hold. The ends that bound
+it are the residual ports into the residual macros (``res_data[32]`` to
+``u_res_buf1``, +6.6 ps), the intake's set metadata into the cost unit's
+slot metadata (+7.5 ps) and the transposer's write data into plane macro b0
+(+7.9 ps).
 
 Known risks
 -----------
@@ -630,4 +733,5 @@ corner reads it. These figures rest on it and are estimates:
      - 1.03 mW in the macros at every corner, most of the block's leakage
        at TT and FF
    * - Power and static drop
-     - 3.5 mW a macro on the workload run, and the drop that follows from it
+     - 3.16 mW a macro on the workload run, to which the sign-off adds the
+       specification's 3.5 mW, and the drop that follows from the sum

@@ -99,3 +99,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; no deck marker outside the stock rules
      - 59,410 cells, 10,803 um2, 509 hold buffers
+   * - 009 release 1.1, the error count as an ECO on release 1.0
+     - 1e5edeb, ee2af47
+     - ECO stage, GDS and views; sign-off checks run in groups
+     - +30.5 (flow); +37.5 (sign-off)
+     - 0
+     - +9.1 at FF (flow); +6.6 at FF (sign-off)
+     - 0
+     - 0 router
+     - 59,693 cells, 10,828 um2, 649 hold buffers, 96 spare cells
