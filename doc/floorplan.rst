@@ -478,10 +478,8 @@ Check
 ``scripts/check_floorplan.tcl`` reads the placed DEF with the flow's settings
 and checks the outline, utilization, the empty notch, the pins' sides and
 layers, the macro orientations, the nine chains and the routing layers. On
-``build/flow/6_detail_place.def`` eleven of the twelve checks pass. The notch
-check fails, because the script still takes the notch as exactly 0.45 W
-(85.293 um), which is off the row grid, where the flow now rounds it to the
-nearest row (85.32 um). It passes once the script rounds each notch edge to
-its grid as the flow does. The script was seen to fail, with exit code 1, on
+``build/flow/6_detail_place.def`` all twelve checks pass, the notch held to
+the site grid in width and the row grid in height (75.816 x 85.320 um), as
+the flow rounds it. The script was seen to fail, with exit code 1, on
 a copy in which ``u_plane_b0`` was turned to R180 and on one in which a flop
 was moved into the notch.
