@@ -7,7 +7,10 @@ change on the routed block of release 1.0. Every other function, the ports,
 pins, outline, clock tree and the place of every cell of release 1.0 are
 kept. ``make release-1.1`` builds release 1.0's final database, applies the
 change and runs the sign-off of ``signoff/tse-1.1.toml`` with its release
-bars, then the own checks on the changed database.
+bars, then the own checks on the changed database. From a clean clone of
+commit 2692683 it ended SIGNOFF PASS, with 31 checks passing, frozen among
+them, the three faults of release 1.1 caught, the goals of the change met and
+every own check passing (runs/010).
 
 Function
 ========
@@ -126,7 +129,7 @@ Figures
 
    * - Figure
      - Release 1.0 (runs/008)
-     - Release 1.1 (runs/009)
+     - Release 1.1 (runs/010)
    * - Setup at SS, ``func``
      - +37.5 ps
      - +37.5 ps
@@ -157,15 +160,19 @@ Figures
    * - Router violations
      - 0
      - 0
+   * - Mutants caught, all modules and control
+     - 28 of 30 and 17 of 20
+     - 28 of 30 and 17 of 20
 
 Estimated, sampled and not run
 ==============================
 
 - The macro's views are typical-only, so paths through the macros, power
   and the static drop are estimates, as in release 1.0.
-- The sign-off's DRC deck runs on a draw of the die's windows. runs/009
-  lists the windows that hold a changed cell or wire and which of them the
-  draws of release 1.1 checked.
+- The sign-off's DRC deck runs on a draw of the die's windows. runs/010
+  lists the 116 windows that hold a changed cell or wire and which of them
+  the draws of release 1.1 checked. Eighteen draws, each passing, checked
+  112 of them, and four were checked by none.
 - The equivalence checks compare with ``scan_en`` at 0. The spare flops are
   on no chain.
 - No gate-level simulation with delays was run.

@@ -108,3 +108,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router
      - 59,693 cells, 10,828 um2, 649 hold buffers, 96 spare cells
+   * - 010 whole sign-off of releases 1.0 and 1.1 from clean clones
+     - 2692683, 016a820
+     - sign-off, release bars and own checks
+     - +37.5 (sign-off)
+     - 0
+     - +6.6 at FF (sign-off)
+     - 0
+     - 0 router; no deck marker outside the stock rules
+     - 59,693 cells, 10,828 um2
