@@ -171,8 +171,8 @@ Estimated, sampled and not run
   and the static drop are estimates, as in release 1.0.
 - The sign-off's DRC deck runs on a draw of the die's windows. runs/010
   lists the 116 windows that hold a changed cell or wire and which of them
-  the draws of release 1.1 checked. Eighteen draws, each passing, checked
-  112 of them, and four were checked by none.
+  the draws of release 1.1 checked. Twenty-four draws, each passing, checked
+  113 of them, and three were checked by none.
 - The equivalence checks compare with ``scan_en`` at 0. The spare flops are
   on no chain.
 - No gate-level simulation with delays was run.

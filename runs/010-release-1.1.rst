@@ -7,8 +7,11 @@ Clean clones were built and signed off, each with its build folder empty:
 commit 2692683, and ``make signoff-1.1`` alone from commit 016a820, which
 changes documents only. The last took 55 minutes from the empty folder to
 the end of the own checks, with the layout on 4 threads and the sign-off
-with ``-j 4``. CI (``.ci/run`` with an empty HOME) passed on a clone of
-2692683 in 17 minutes.
+with ``-j 4``. The two runs of 2692683 were repeated side by side from
+commit 9a9ba99, which adds only records and the bench's survivor notes, in
+48 and 49 minutes, with the same verdicts, counts and figures. CI
+(``.ci/run`` with an empty HOME) passed on a clone of 2692683 in 17 minutes
+and on one of 9a9ba99 in 9 minutes.
 
 Verdicts
 ========
@@ -21,18 +24,18 @@ Verdicts
      - Checks
      - Faults
      - Own checks
-   * - ``make signoff``, release 1.0
+   * - ``make signoff``, release 1.0 (2692683, 9a9ba99)
      - SIGNOFF PASS
      - 30 passed; frozen, antenna, rebuilt and levels not applicable
      - 10 of 10
      - all six pass
-   * - ``make release-1.1``
+   * - ``make release-1.1`` (2692683, 9a9ba99)
      - SIGNOFF PASS, release bars
      - 31 passed, frozen among them; antenna, rebuilt and levels not
        applicable
      - 3 of 3
      - all six pass, on the changed database
-   * - ``make signoff-1.1``
+   * - ``make signoff-1.1`` (016a820)
      - SIGNOFF PASS
      - 31 passed, frozen among them; antenna, rebuilt and levels not
        applicable
@@ -126,12 +129,12 @@ rerouted or new and the 317 added cells (``scripts/eco_windows.py`` on the
 two DEFs, ``windows:`` lines). Each sign-off run checks 73 windows, drawn
 by its seed. The default draw of the runs of 2692683 and 016a820 (shown as 1
 below) checked 36 of the 116. Further runs of the DRC check alone, on the
-database of 016a820 with seeds 2 to 18 (``signoff run
+database of 016a820 with seeds 2 to 24 (``signoff run
 signoff/tse-1.1.toml --only drc --seed N``, each with its own output
 folder), all passed with no marker outside the stock rules. Together the
-draws checked 112 of the 116 windows. Four were checked by no draw: column
-12 of row 0, column 1 of row 14, and columns 1 and 3 of row 16, which hold
-rerouted nets and, in column 1 of row 16, added cells.
+draws checked 113 of the 116 windows. Three were checked by no draw: column
+12 of row 0 and columns 1 and 3 of row 16, which hold rerouted nets and, in
+column 1 of row 16, added cells.
 
 The table lists each changed window by its row and column of 10 um and,
 in parentheses, the draws that checked it. It was written
@@ -144,44 +147,44 @@ folder given to ``--drc``.
    * - Row, y
      - Column (draws)
    * - 0, 0 to 10 um
-     - 7 (2, 5, 11, 14, 16); 8 (1, 2, 4, 5, 7, 9, 11, 13, 18); 9 (5, 6, 8, 12, 13); 10 (3, 4, 5, 7, 8, 9, 12, 13); 11 (2, 13, 14, 15); 12 (none); 13 (13); 14 (9, 12, 13); 15 (10, 12); 16 (1, 5)
+     - 7 (2, 5, 11, 14, 16, 21, 22); 8 (1, 2, 4, 5, 7, 9, 11, 13, 18, 22, 24); 9 (5, 6, 8, 12, 13, 20, 22); 10 (3, 4, 5, 7, 8, 9, 12, 13, 19, 20, 21, 22, 24); 11 (2, 13, 14, 15); 12 (none); 13 (13, 23, 24); 14 (9, 12, 13); 15 (10, 12, 23); 16 (1, 5, 20)
    * - 1, 10 to 20 um
-     - 10 (2, 3, 4, 5, 7, 9, 10, 11, 16, 17); 11 (6, 7, 9, 11, 13, 16, 18); 12 (2, 15, 17)
+     - 10 (2, 3, 4, 5, 7, 9, 10, 11, 16, 17, 19, 20, 21, 22); 11 (6, 7, 9, 11, 13, 16, 18, 23); 12 (2, 15, 17, 19, 24)
    * - 2, 20 to 30 um
-     - 10 (2, 4, 9, 10, 14, 15, 16, 17, 18); 11 (1, 6, 11, 14, 15, 16); 12 (2, 13); 13 (1, 2, 3, 5, 12, 14, 18); 14 (1, 2, 4, 6, 8, 9, 16); 16 (5, 6, 8, 9, 10, 12, 15, 17); 17 (1, 11, 13, 14, 15, 17)
+     - 10 (2, 4, 9, 10, 14, 15, 16, 17, 18, 24); 11 (1, 6, 11, 14, 15, 16, 23); 12 (2, 13, 19, 21, 22, 23); 13 (1, 2, 3, 5, 12, 14, 18, 19); 14 (1, 2, 4, 6, 8, 9, 16, 22, 24); 16 (5, 6, 8, 9, 10, 12, 15, 17, 22, 23, 24); 17 (1, 11, 13, 14, 15, 17, 20, 21, 23)
    * - 3, 30 to 40 um
-     - 1 (7, 10, 16, 17); 2 (1, 6, 11, 13, 18); 3 (3, 5, 7, 8, 10, 11, 16, 17, 18); 4 (7, 8, 9, 16, 18); 5 (3, 8, 9, 11, 15, 17); 6 (3, 4, 7, 8, 11, 12, 13, 16); 7 (4, 8, 11, 12); 8 (1, 17); 9 (1, 2, 5, 7, 8, 9, 14, 16, 17); 10 (2, 4, 7, 8, 10, 11, 12, 14, 17, 18); 11 (3, 15, 16, 17, 18); 12 (5, 6, 10, 12, 15, 17); 13 (1, 8, 10, 11, 12, 16, 17); 14 (1, 3, 11, 12); 16 (1, 2, 3, 4, 6, 7, 8, 9, 11, 13, 14, 15, 16, 18); 17 (1, 9, 10, 15, 16)
+     - 1 (7, 10, 16, 17, 23, 24); 2 (1, 6, 11, 13, 18, 24); 3 (3, 5, 7, 8, 10, 11, 16, 17, 18, 23, 24); 4 (7, 8, 9, 16, 18, 23); 5 (3, 8, 9, 11, 15, 17, 20, 23, 24); 6 (3, 4, 7, 8, 11, 12, 13, 16, 19, 20, 22, 23, 24); 7 (4, 8, 11, 12, 21, 22, 23, 24); 8 (1, 17, 20); 9 (1, 2, 5, 7, 8, 9, 14, 16, 17, 19, 21, 23, 24); 10 (2, 4, 7, 8, 10, 11, 12, 14, 17, 18, 19, 20, 21, 22, 24); 11 (3, 15, 16, 17, 18, 19, 23); 12 (5, 6, 10, 12, 15, 17, 24); 13 (1, 8, 10, 11, 12, 16, 17, 20, 22, 23, 24); 14 (1, 3, 11, 12, 19, 20, 21, 24); 16 (1, 2, 3, 4, 6, 7, 8, 9, 11, 13, 14, 15, 16, 18, 24); 17 (1, 9, 10, 15, 16, 19, 21, 22)
    * - 4, 40 to 50 um
-     - 1 (3, 6, 7, 11, 13); 2 (1, 4, 6, 8, 9, 11, 16, 17); 3 (1, 6, 7, 9, 13, 17, 18); 5 (7, 9, 11, 13, 14, 16, 18); 6 (2, 7, 10, 14, 15, 16, 17); 7 (4, 16); 8 (2, 3, 6, 7, 9, 10, 11, 12, 16); 9 (1, 2, 3, 7, 8, 10, 13, 14, 16, 18); 10 (2, 4, 5, 7, 10, 12, 13, 14, 15, 17, 18); 11 (1, 2, 3, 6, 13, 14, 17); 12 (4, 5, 7, 9, 12, 14, 15, 18); 13 (6, 8, 9, 10, 12, 16, 17, 18); 14 (1, 2, 5, 7, 8, 11, 15, 17); 16 (1, 3, 5, 7, 9, 10, 14, 15, 16); 17 (3, 4, 10, 11, 12, 15, 16)
+     - 1 (3, 6, 7, 11, 13, 21, 23); 2 (1, 4, 6, 8, 9, 11, 16, 17, 20, 21, 22, 24); 3 (1, 6, 7, 9, 13, 17, 18, 24); 5 (7, 9, 11, 13, 14, 16, 18, 19, 22); 6 (2, 7, 10, 14, 15, 16, 17, 19, 20, 21, 23, 24); 7 (4, 16, 21); 8 (2, 3, 6, 7, 9, 10, 11, 12, 16, 23); 9 (1, 2, 3, 7, 8, 10, 13, 14, 16, 18, 19, 21); 10 (2, 4, 5, 7, 10, 12, 13, 14, 15, 17, 18, 21, 23, 24); 11 (1, 2, 3, 6, 13, 14, 17, 19, 22, 23); 12 (4, 5, 7, 9, 12, 14, 15, 18, 20, 21); 13 (6, 8, 9, 10, 12, 16, 17, 18, 19, 21, 23, 24); 14 (1, 2, 5, 7, 8, 11, 15, 17, 20); 16 (1, 3, 5, 7, 9, 10, 14, 15, 16); 17 (3, 4, 10, 11, 12, 15, 16, 22)
    * - 5, 50 to 60 um
-     - 0 (4, 6, 8, 16); 1 (1, 3, 4, 5, 14, 15, 17, 18); 2 (3, 5, 6, 10, 12); 3 (1, 2, 5, 12, 14, 16); 8 (2, 4, 10, 13, 14, 15, 16, 18); 9 (3, 5, 7, 10, 12, 13, 14, 17); 12 (1, 3, 4, 8, 13, 15); 14 (1, 5, 7, 9, 10, 11, 12, 13, 17); 15 (2, 4, 6, 7, 8, 14, 15, 18); 17 (1, 2, 11, 13, 18); 18 (10, 12, 18)
+     - 0 (4, 6, 8, 16); 1 (1, 3, 4, 5, 14, 15, 17, 18, 19, 20, 22, 24); 2 (3, 5, 6, 10, 12, 19, 20, 22); 3 (1, 2, 5, 12, 14, 16, 21); 8 (2, 4, 10, 13, 14, 15, 16, 18, 20, 22, 24); 9 (3, 5, 7, 10, 12, 13, 14, 17, 19, 22, 23); 12 (1, 3, 4, 8, 13, 15, 19, 21, 23, 24); 14 (1, 5, 7, 9, 10, 11, 12, 13, 17, 21, 23); 15 (2, 4, 6, 7, 8, 14, 15, 18, 20, 21); 17 (1, 2, 11, 13, 18); 18 (10, 12, 18, 19, 21, 22, 23)
    * - 6, 60 to 70 um
-     - 0 (2, 7, 9, 16); 1 (14); 2 (4, 6, 11, 18); 15 (7, 8, 10, 15); 17 (1, 9, 14, 18)
+     - 0 (2, 7, 9, 16, 21, 24); 1 (14); 2 (4, 6, 11, 18, 19, 22); 15 (7, 8, 10, 15, 19, 20, 21, 23); 17 (1, 9, 14, 18, 24)
    * - 7, 70 to 80 um
-     - 0 (2, 4, 7); 2 (4, 6)
+     - 0 (2, 4, 7, 19, 21); 2 (4, 6, 19)
    * - 8, 80 to 90 um
-     - 0 (1, 5, 9, 14, 17, 18); 2 (6, 9, 17)
+     - 0 (1, 5, 9, 14, 17, 18, 22, 24); 2 (6, 9, 17, 24)
    * - 9, 90 to 100 um
-     - 0 (2, 4, 12, 15, 17); 1 (18); 2 (13); 11 (2, 7, 13, 16)
+     - 0 (2, 4, 12, 15, 17, 19, 22); 1 (18); 2 (13); 11 (2, 7, 13, 16)
    * - 10, 100 to 110 um
-     - 0 (1, 2, 8, 12, 16, 18); 1 (3, 7, 8, 9); 2 (5, 6, 15); 4 (2, 8, 12, 14, 15); 8 (15, 17); 9 (4); 10 (3, 4)
+     - 0 (1, 2, 8, 12, 16, 18, 24); 1 (3, 7, 8, 9); 2 (5, 6, 15, 22); 4 (2, 8, 12, 14, 15, 22); 8 (15, 17, 19, 21); 9 (4); 10 (3, 4, 22)
    * - 11, 110 to 120 um
-     - 1 (2, 6, 9, 10, 12); 2 (3, 4, 9, 11, 12, 15, 16); 3 (3, 5, 6, 8, 10, 12, 17); 8 (3, 4, 5, 10, 11, 13, 15, 16, 18); 9 (2, 4, 5, 11, 12, 17, 18)
+     - 1 (2, 6, 9, 10, 12, 22, 23); 2 (3, 4, 9, 11, 12, 15, 16, 19, 20, 22); 3 (3, 5, 6, 8, 10, 12, 17, 19, 20, 21); 8 (3, 4, 5, 10, 11, 13, 15, 16, 18, 19, 20, 21, 23); 9 (2, 4, 5, 11, 12, 17, 18, 24)
    * - 12, 120 to 130 um
-     - 1 (4, 5, 8, 14, 17, 18); 2 (1, 2, 3, 9, 13, 15, 17); 3 (3, 5, 7, 9, 10, 12, 16, 17); 4 (4, 8, 9, 10, 12, 13, 18); 5 (1, 2, 3, 9, 10, 12, 13, 14, 18); 7 (5, 6, 7, 13, 14, 16, 17); 9 (4, 6, 8, 11, 15, 16)
+     - 1 (4, 5, 8, 14, 17, 18, 20); 2 (1, 2, 3, 9, 13, 15, 17); 3 (3, 5, 7, 9, 10, 12, 16, 17, 19, 20, 23); 4 (4, 8, 9, 10, 12, 13, 18, 21, 22, 23, 24); 5 (1, 2, 3, 9, 10, 12, 13, 14, 18, 20, 21, 22); 7 (5, 6, 7, 13, 14, 16, 17, 19, 21); 9 (4, 6, 8, 11, 15, 16, 19, 20, 24)
    * - 13, 130 to 140 um
-     - 1 (1, 7, 9, 13); 2 (1, 7, 8, 9, 11, 16, 18); 4 (2, 3, 4, 10, 11, 15, 17); 5 (3, 5, 8, 9, 10, 11, 13, 16, 18); 9 (1, 2, 5, 9, 12, 13, 14, 16, 18); 10 (1, 2, 6, 8, 10, 12, 15, 16); 11 (12, 15)
+     - 1 (1, 7, 9, 13, 23, 24); 2 (1, 7, 8, 9, 11, 16, 18, 23); 4 (2, 3, 4, 10, 11, 15, 17, 20, 21, 22); 5 (3, 5, 8, 9, 10, 11, 13, 16, 18, 19, 22, 24); 9 (1, 2, 5, 9, 12, 13, 14, 16, 18, 23); 10 (1, 2, 6, 8, 10, 12, 15, 16, 20, 21, 22); 11 (12, 15, 22)
    * - 14, 140 to 150 um
-     - 1 (none); 2 (7, 11, 13, 14, 15); 6 (2, 3, 4, 6, 8, 10, 11, 18); 7 (1, 3, 5, 13, 15, 16); 10 (1, 12, 14, 17, 18); 11 (5, 8, 9, 12, 14)
+     - 1 (20); 2 (7, 11, 13, 14, 15, 20, 22); 6 (2, 3, 4, 6, 8, 10, 11, 18, 23); 7 (1, 3, 5, 13, 15, 16, 23); 10 (1, 12, 14, 17, 18, 22, 23, 24); 11 (5, 8, 9, 12, 14, 20, 23)
    * - 15, 150 to 160 um
-     - 1 (16); 6 (1, 4, 5, 6, 9, 11, 12, 15, 16); 8 (2, 6, 9, 10, 12, 13, 14, 18)
+     - 1 (16); 6 (1, 4, 5, 6, 9, 11, 12, 15, 16, 19, 21); 8 (2, 6, 9, 10, 12, 13, 14, 18, 20, 22, 23, 24)
    * - 16, 160 to 170 um
-     - 1 (none); 2 (5); 3 (none); 4 (8, 10, 14, 17)
+     - 1 (none); 2 (5); 3 (none); 4 (8, 10, 14, 17, 19, 21, 24)
    * - 17, 170 to 180 um
-     - 8 (2, 5, 6, 9, 12, 15, 18); 9 (2, 6)
+     - 8 (2, 5, 6, 9, 12, 15, 18); 9 (2, 6, 24)
 
 Not run
 =======
 
-Gate-level simulation with delays, and a DRC draw over the whole die. Four
+Gate-level simulation with delays, and a DRC draw over the whole die. Three
 changed windows were checked by no draw (above).

@@ -13,11 +13,11 @@ The RTL is frozen at 12 lanes (commit d8bb3fe). The block is routed to GDS, and 
 
 Release 1.0 is commit 7385b9e (`doc/release-1.0.rst`). It is **signed off and released**: from clean clones of that commit, `make signoff` and `make release` each ended SIGNOFF PASS, with 30 checks passing, four not applicable (frozen, antenna, rebuilt, levels), the ten listed faults each caught, the figure record held within 2%, and every own check passing (`runs/008-release-1.0.rst`).
 
-Release 1.1 (`doc/release-1.1.rst`) makes the ring's error count saturate and restart at each capture. It is an engineering change on release 1.0's routed database, not a rebuild: the RTL, model and bench changes are patches in `eco/`, and `eco/functional.tcl` replaces the error count's logic cones, places 96 spare cells in eight groups, reroutes the touched nets and repairs hold on extracted wires, with no cell of release 1.0 moved. `make signoff` still rebuilds and signs off release 1.0; `make signoff-1.1` and `make release-1.1` build and sign off release 1.1 with `signoff/tse-1.1.toml`, whose frozen table holds release 1.0's ports, pins, outline, clock tree and placement. Release 1.1 is **signed off**: from clean clones, `make signoff-1.1` (commit 016a820) and `make release-1.1` (commit 2692683, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), the three faults of release 1.1 caught, the goals of the change met (317 cells added, 34 removed, none moved or resized) and every own check passing on the changed database (runs/010). Later commits change documents and records only.
+Release 1.1 (`doc/release-1.1.rst`) makes the ring's error count saturate and restart at each capture. It is an engineering change on release 1.0's routed database, not a rebuild: the RTL, model and bench changes are patches in `eco/`, and `eco/functional.tcl` replaces the error count's logic cones, places 96 spare cells in eight groups, reroutes the touched nets and repairs hold on extracted wires, with no cell of release 1.0 moved. `make signoff` still rebuilds and signs off release 1.0 (SIGNOFF PASS from clean clones of 2692683 and 9a9ba99, runs/010); `make signoff-1.1` and `make release-1.1` build and sign off release 1.1 with `signoff/tse-1.1.toml`, whose frozen table holds release 1.0's ports, pins, outline, clock tree and placement. Release 1.1 is **signed off**: from clean clones, `make signoff-1.1` (commit 016a820) and `make release-1.1` (commits 2692683 and 9a9ba99, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), the three faults of release 1.1 caught, the goals of the change met (317 cells added, 34 removed, none moved or resized) and every own check passing on the changed database (runs/010). Later commits change documents and records only.
 
 The open list `signoff/pending` is empty. What stays open beside it: five mutants survive in both releases, within the sign-off's bars, and `tb/README.rst` gives for each why no test at the ports can catch it; the bench's `status` run of release 1.1 runs at one clock ratio and does not reach the decision count's wrap.
 
-Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them (runs/008 and runs/010 list the windows checked; of the 116 windows that release 1.1 changed, eighteen passing draws checked 112, and four were checked by none); the macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence checks compare with `scan_en` at 0, and the scan shift is checked by the project's own simulation. The sign-off's own comparison of the final netlist with the RTL leaves 936 of its 47,956 compare points (the column lane products) to 64 random runs of 20,000 cycles; the own check `check-equiv-final` proves each release's final netlist equal to its RTL with the team's equivalence checker, all 1,195 of its compare points, none left undecided.
+Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them (runs/008 and runs/010 list the windows checked; of the 116 windows that release 1.1 changed, twenty-four passing draws checked 113, and three were checked by none); the macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence checks compare with `scan_en` at 0, and the scan shift is checked by the project's own simulation. The sign-off's own comparison of the final netlist with the RTL leaves 936 of its 47,956 compare points (the column lane products) to 64 random runs of 20,000 cycles; the own check `check-equiv-final` proves each release's final netlist equal to its RTL with the team's equivalence checker, all 1,195 of its compare points, none left undecided.
 
 ## Targets
 
