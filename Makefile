@@ -14,6 +14,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/signoff.mk
 include eco/eco.mk
+include eco/1.2/eco.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
 
@@ -79,8 +80,8 @@ signoff-early: $(PLACED_DEF)
 signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
-# what CI runs, release 1.1's bench on its patched copy last; the sign-off's
-# own checks take eight cores there, since CI runs alone
+# what CI runs, the benches of releases 1.1 and 1.2 on their patched copies
+# last; the sign-off's own checks take eight cores there, since CI runs alone
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
@@ -89,6 +90,8 @@ ci:
 	$(MAKE) layout-check
 	$(MAKE) eco-source
 	signoff run signoff/tse-1.1.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.1
+	$(MAKE) eco-1.2-source
+	signoff run signoff/tse-1.2.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.2
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff

@@ -136,7 +136,7 @@ Header word
      - 0: 8x8, 1: 16x16, 2: 32x32, 3: rejected
    * - [8:2]
      - QP
-     - 0 to 79; 80 to 127 are taken as 79
+     - 0 to 79; 80 to 127 are taken as 79 and counted as a protocol error
    * - [24:9]
      - lambda
      - unsigned, 12 integer and 4 fraction bits
@@ -199,13 +199,20 @@ Cases that meet on one resource
      - Outcome
    * - Header with size code 3
      - taken and dropped; no decision is issued; the error counter counts it
+       once, whatever its QP
    * - Residual beat (``res_hdr`` low) where a header is expected
      - taken and dropped; the error counter counts it
    * - Header beat inside a CU
      - taken as a residual beat of that CU (``res_hdr`` is ignored); the
-       error counter counts it
-   * - QP above 79
-     - taken as 79
+       error counter counts it once, whatever its bits
+   * - Header with size code 0 to 2 and QP 80 to 127, where a header is
+       expected
+     - taken, and its CU is costed at QP 79 with its decision unchanged;
+       the error counter counts it (releases 1.0 and 1.1: not counted)
+   * - Header with QP 79 or less
+     - no error
+   * - Beat offered while ``res_ready`` or ``rst_n`` is low
+     - not taken; nothing is counted
    * - Residual sample outside -1024..1023
      - saturated to that range
    * - Row engine read and intake write in one cycle

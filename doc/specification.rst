@@ -647,10 +647,17 @@ the decision count.
      - 0, as is the decision part
      - 0
 
-Release 1.0 differs in the error count only: it wraps modulo 2**16, counts
-errors since the last ``rst_n`` and is not changed by a capture. Release 1.1
-makes the change as an engineering change on the routed block of release
-1.0, whose function this manual otherwise gives unchanged.
+From release 1.2 a header whose QP field is above 79 is a protocol error,
+in the cases that the interface manual lists. It is counted at the edge
+after its beat transfers, like every other error, and saturation and the
+capture edge treat it alike.
+
+Release 1.0 differs in the error count: it wraps modulo 2**16, counts errors
+since the last ``rst_n`` and is not changed by a capture. Releases 1.0 and
+1.1 do not count a QP above 79. Release 1.1 makes its change as an
+engineering change on the routed block of release 1.0, and release 1.2 as a
+metal-only change on the routed block of release 1.1, whose function this
+manual otherwise gives unchanged.
 
 Command spacing
 ---------------
