@@ -414,36 +414,50 @@ position of the unit's registers and legalized with every other cell locked
 (``eco/functional.tcl``). Spares are named ``spare_UNIT_KIND_N``, are FIRM
 and marked do-not-touch, and timing repair leaves them alone.
 
+Release 1.2 uses two spares of the intake group, ``spare_intake_aoi22x1_0``
+and ``spare_intake_nand2x1_0``, for its QP error. Their inputs left the tie
+net for the patch's nets, and the remaining spares are unchanged.
+
 .. list-table:: Spare groups of release 1.1 (routed block of the change)
    :header-rows: 1
 
    * - Group
      - Unit
      - Box (um)
+     - Free after release 1.2
    * - ``spare_intake_*``
      - intake
      - 5.1 to 7.3, 78.3 to 83.4
+     - two SDFHx1, one NAND2x1, two NOR2x1, two INVx1, two BUFx2;
+       the AOI22x1 and a NAND2x1 carry release 1.2's patch
    * - ``spare_row_*``
      - row lanes and kernel
      - 69.1 to 72.3, 148.5 to 149.9
+     - all eleven
    * - ``spare_transposer_*``
      - transposer
      - 70.5 to 73.5, 126.4 to 128.2
+     - all eleven
    * - ``spare_column_*``
      - column lanes and kernel
      - 96.6 to 99.4, 43.2 to 44.8
+     - all eleven
    * - ``spare_secondary_*``
      - secondary transform
      - 162.7 to 166.9, 32.1 to 40.2
+     - all eleven
    * - ``spare_cost_*``
      - quantize and cost
      - 49.0 to 52.4, 34.3 to 36.2
+     - all eleven
    * - ``spare_decision_*``
      - decision
      - 139.1 to 142.3, 3.5 to 5.4
+     - all eleven
    * - ``spare_ring_*``
      - ring
      - 13.2 to 15.5, 32.1 to 34.8
+     - all eleven
 
 .. image:: units-1.1.png
 
