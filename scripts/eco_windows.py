@@ -65,19 +65,37 @@ def checked_windows(folder):
         layout.read(str(path))
         top = layout.top_cell()
 
-        # the window's GDS keeps every shape that touches it, straps across
-        # the die among them, so the window is where most small shapes lie
-        counts = {}
+        # the window's GDS keeps every shape that touches the window and a
+        # margin around it, so the window is the one on the grid that needs
+        # the smallest margin to touch every shape; a window over a macro
+        # holds few shapes of its own, so counting shapes would miss it
+        left = bottom = float("-inf")
+        right = top_edge = float("inf")
+        shapes = 0
         for layer in layout.layer_indexes():
             for shape in top.shapes(layer).each():
                 box = shape.dbbox()
-                if box.width() < 1.0 and box.height() < 1.0:
-                    center = box.center()
-                    key = (int(center.x // WINDOW_UM), int(center.y // WINDOW_UM))
-                    counts[key] = counts.get(key, 0) + 1
-        if not counts:
-            raise SystemExit(f"{path} holds no small shape")
-        found[max(counts, key=counts.get)] = path.name
+                left, bottom = max(left, box.left), max(bottom, box.bottom)
+                right, top_edge = min(right, box.right), min(top_edge, box.top)
+                shapes += 1
+        if not shapes:
+            raise SystemExit(f"{path} holds no shape")
+
+        def nearest(low_end, high_start):
+            first = int(min(low_end, high_start) // WINDOW_UM) - 1
+            last = int(max(low_end, high_start) // WINDOW_UM) + 1
+            margins = {index: max(index * WINDOW_UM - low_end, high_start - (index + 1) * WINDOW_UM)
+                       for index in range(first, last + 1)}
+            best = min(margins.values())
+            indexes = [index for index, margin in margins.items() if margin == best]
+            if len(indexes) != 1:
+                raise SystemExit(f"{path}: windows {indexes} fit its shapes equally")
+            return indexes[0]
+
+        window = (nearest(right, left), nearest(top_edge, bottom))
+        if window in found:
+            raise SystemExit(f"{path} and {found[window]} both lie in window {window}")
+        found[window] = path.name
     if not found:
         raise SystemExit(f"no window GDS in {folder}")
     return found
