@@ -316,6 +316,29 @@ wrapping count kept and the restart of the count one cycle after the capture
 edge, both caught by the bench's ``status`` run, and a start cell moved by a
 site in the change's DEF, caught by the sign-off's frozen check.
 
+Release 1.2
+-----------
+
+``make own-checks-1.2`` runs the same checks on the metal-only change of
+release 1.2, from ``build/eco-1.2``, and then ``check-base-layers-1.2``.
+That check compares the GDS streams of releases 1.1 and 1.2 with
+``scripts/gds_layers.py`` by the XOR of their flat shapes, layer by layer in
+tiles of 20 um, and passes when every layer under M1 (wells, fins, gates,
+diffusion, implants, local interconnect, V0 and the threshold and boundary
+layers) is equal. It prints the layers that differ. Run on the streams of
+releases 1.0 and 1.1 it failed, with eight base layers differing under the
+cells that release 1.1 added.
+
+The equivalence check of release 1.2 reads ``build/eco-1.2/src`` and the
+stages of its synthesis. Given release 1.1's final netlist against the RTL of
+release 1.2 it failed, with 0 of 1,195 points proved and
+``u_intake.err_event`` named as the suspect.
+
+The configuration of release 1.2 adds three faults: the patch counting QP
+79 as well and the QP error counted one edge late, both caught by the bench's
+``status`` run, and the patch's NAND2 as a new cell beside its spare in the
+change's DEF, caught by the sign-off's frozen check of the base layers.
+
 Clock slew
 ----------
 
@@ -362,7 +385,8 @@ fails it. Each input is a make variable that can be set on the command line.
 
 For release 1.1 the equivalence check takes
 ``CHECK_FILE_LIST=build/eco/src/rtl/files.f`` and
-``CHECK_STAGES=build/eco/synth/stages``.
+``CHECK_STAGES=build/eco/synth/stages``. For release 1.2 it takes the same
+files from ``build/eco-1.2``.
 
 The kit models its cells in RVT alone, so the simulations read copies renamed
 to the LVT and SLVT names in ``build/checks/cells``. Scratch files and logs go

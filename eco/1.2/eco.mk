@@ -123,6 +123,16 @@ own-checks-1.2: $(ECO12_FILE_LIST)
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO12_FLOW_DIR)/9_eco.v CHECK_DB=$(ECO12_FLOW_DIR)/9_eco.odb \
 	  SLOT_DBS=$(ECO12_FLOW_DIR)/9_eco.odb CHECK_DIR=$(ECO12_DIR)/checks CHECK_RTL="$(ECO12_RTL_FILES)" \
 	  CHECK_FILE_LIST=$(ECO12_FILE_LIST) CHECK_STAGES=$(ECO12_SYNTH_DIR)/stages $(ECO12_HANDOFF_VARS)
+	$(MAKE) --no-print-directory check-base-layers-1.2
+
+# the change is metal-only: every base layer of the two streams must be equal
+.PHONY: check-base-layers-1.2
+
+check-base-layers-1.2: $(ECO_GDS) $(ECO12_GDS)
+	@mkdir -p $(ECO12_DIR)/checks
+	python3 scripts/gds_layers.py $(ECO_GDS) $(ECO12_GDS) --threads 4 > $(ECO12_DIR)/checks/layers.tsv 2>&1 \
+	  || { cat $(ECO12_DIR)/checks/layers.tsv; echo "FAIL: base layers of $(ECO12_GDS) against $(ECO_GDS)"; exit 1; }
+	@awk -F'\t' '$$6 != "equal"' $(ECO12_DIR)/checks/layers.tsv
 
 # the sign-off of release 1.2, and its release bars, then the own checks
 ECO12_SIGNOFF := signoff run signoff/tse-1.2.toml -j 4
