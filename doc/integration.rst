@@ -73,6 +73,48 @@ Spare cells stand in eight groups, one in each unit (floorplan manual,
 section Spare cells), for a later fix in metal alone. Their inputs are tied
 low and their outputs are open.
 
+Release 1.2
+===========
+
+Release 1.2 counts a header whose QP is above 79 as a protocol error in the
+error count (``doc/release-1.2.rst``). It is a metal-only change on the
+routed block of release 1.1 and uses two spare cells of the intake group.
+``make eco-1.2-handoff`` writes its views to ``build/eco-1.2/handoff/`` under
+the same names. Every cell, fill cell and tap of release 1.1 keeps its master
+and place, and the base layers, ports, pins, outline, clock tree,
+constraints and slot report are those of release 1.1.
+
+.. list-table:: Figures of release 1.2 (runs/012)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup at SS, ``func``
+     - +37.5 ps
+     - +37.5 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +6.6 ps
+     - +6.4 ps
+   * - Cells, taps and fill aside
+     - 59,693
+     - 59,693
+   * - Power at TT on the workload
+     - 72.50 mW
+     - 72.50 mW
+   * - Static drop on VDD
+     - 0.65%
+     - 0.65%
+
+A top that holds release 1.1 must read again the netlist, the three timing
+views, the parasitics, the DEF or database and the GDS of release 1.2, and
+the abstract for its obstructions. The timing views differ in the arcs of
+``clk`` and the ``res_data`` inputs and in the capacitance of ``res_data[0]``
+and ``res_data[2]`` to ``res_data[5]`` (0.003 fF at most). The abstract's
+size, pins and OVERLAP rectangles, the constraints, the overlap LEF and the
+slot report are unchanged, and the placement of the top need not change.
+The top's own masks change only on M2 to M7 and V1 to V6 over the block.
+
 Views
 =====
 
@@ -574,6 +616,11 @@ it are the residual ports into the residual macros (``res_data[32]`` to
 ``u_res_buf1``, +6.6 ps), the intake's set metadata into the cost unit's
 slot metadata (+7.5 ps) and the transposer's write data into plane macro b0
 (+7.9 ps).
+
+Release 1.2 adds no buffer, and the sign-off reads +6.4 ps at FF in both
+modes on the same end, ``res_data[32]`` to ``u_res_buf1`` (runs/012). That
+still covers the 6 ps, so with release 1.2 the timing views suffice for
+hold too.
 
 Known risks
 -----------

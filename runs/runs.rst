@@ -117,3 +117,22 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; no deck marker outside the stock rules
      - 59,693 cells, 10,828 um2
+   * - 011 release 1.2, the QP error as a metal-only ECO on release 1.1
+     - 92108fb
+     - ECO stage with two spare cells, GDS and views; frozen and goals
+     - +30.5 (flow); +62.3 through the patch
+     - 0
+     - +9.1 at FF (flow); +88.2 through the patch
+     - 0
+     - 0 router
+     - 59,693 cells, 10,828 um2, 2 spare cells used, 8 nets rerouted
+   * - 012 whole sign-off of releases 1.0, 1.1 and 1.2
+     - 92108fb, 8fdd677
+     - sign-off, release bars and own checks; DRC draws of the changed
+       windows
+     - +37.5 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off)
+     - 0
+     - 0 router; no deck marker outside the stock rules
+     - 59,693 cells, 10,828 um2

@@ -3,9 +3,9 @@
 The transform search engine takes one coding unit of inter-prediction residuals at a time, evaluates nine transform positions with and without the secondary transform, and returns the cheapest of the 18 candidates as one 64-bit decision word.
 It is a flat ASAP7 block with eight `fakeram_256x64` macros, clocked at 889 ps at the SS corner (0.63 V, 100 C), with a configuration ring on its own 5 ns clock.
 
-![Layout](doc/layout-1.1.png)
+![Layout](doc/layout-1.2.png)
 
-The picture shows the routed block of release 1.1 (commit 1e5edeb and later), drawn by `make eco-pictures`; `doc/units-1.1.png` shows its cells coloured by unit with the spare cell groups marked. Release 1.0's pictures, from the routed block of commit 6c3beeb, are `doc/layout.png` and `doc/units.png` (`make layout-picture units-picture`). The notch at the northeast corner is ceded to the reference cache, and the abstract gives the L as OVERLAP rectangles so that a top can place there.
+The picture shows the routed block of release 1.2 (commit 92108fb and later), drawn by `make eco-1.2-pictures`; `doc/units-1.2.png` shows its cells coloured by unit with the spare cell groups marked. Release 1.2 changes only wiring, so the pictures of release 1.1 (`doc/layout-1.1.png`, `doc/units-1.1.png`, commit 1e5edeb) show the same cells. Release 1.0's pictures, from the routed block of commit 6c3beeb, are `doc/layout.png` and `doc/units.png` (`make layout-picture units-picture`). The notch at the northeast corner is ceded to the reference cache, and the abstract gives the L as OVERLAP rectangles so that a top can place there.
 
 ## Status
 
@@ -13,23 +13,25 @@ The RTL is frozen at 12 lanes (commit d8bb3fe). The block is routed to GDS, and 
 
 Release 1.0 is commit 7385b9e (`doc/release-1.0.rst`). It is **signed off and released**: from clean clones of that commit, `make signoff` and `make release` each ended SIGNOFF PASS, with 30 checks passing, four not applicable (frozen, antenna, rebuilt, levels), the ten listed faults each caught, the figure record held within 2%, and every own check passing (`runs/008-release-1.0.rst`).
 
-Release 1.1 (`doc/release-1.1.rst`) makes the ring's error count saturate and restart at each capture. It is an engineering change on release 1.0's routed database, not a rebuild: the RTL, model and bench changes are patches in `eco/`, and `eco/functional.tcl` replaces the error count's logic cones, places 96 spare cells in eight groups, reroutes the touched nets and repairs hold on extracted wires, with no cell of release 1.0 moved. `make signoff` still rebuilds and signs off release 1.0 (SIGNOFF PASS from clean clones of 2692683 and 9a9ba99, runs/010); `make signoff-1.1` and `make release-1.1` build and sign off release 1.1 with `signoff/tse-1.1.toml`, whose frozen table holds release 1.0's ports, pins, outline, clock tree and placement. Release 1.1 is **signed off**: from clean clones, `make signoff-1.1` (commit 016a820) and `make release-1.1` (commits 2692683 and 9a9ba99, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), the three faults of release 1.1 caught, the goals of the change met (317 cells added, 34 removed, none moved or resized) and every own check passing on the changed database (runs/010). Later commits change documents and records only.
+Release 1.1 (`doc/release-1.1.rst`) makes the ring's error count saturate and restart at each capture. It is an engineering change on release 1.0's routed database, not a rebuild: the RTL, model and bench changes are patches in `eco/`, and `eco/functional.tcl` replaces the error count's logic cones, places 96 spare cells in eight groups, reroutes the touched nets and repairs hold on extracted wires, with no cell of release 1.0 moved. `make signoff` still rebuilds and signs off release 1.0 (SIGNOFF PASS from clean clones of 2692683 and 9a9ba99, runs/010, and of 92108fb, runs/012); `make signoff-1.1` and `make release-1.1` build and sign off release 1.1 with `signoff/tse-1.1.toml`, whose frozen table holds release 1.0's ports, pins, outline, clock tree and placement. Release 1.1 is **signed off**: from clean clones, `make signoff-1.1` (commit 016a820) and `make release-1.1` (commits 2692683 and 9a9ba99, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), the three faults of release 1.1 caught, the goals of the change met (317 cells added, 34 removed, none moved or resized) and every own check passing on the changed database (runs/010). `make signoff-1.1` passed again from a clean clone of 92108fb (runs/012), with release 1.1's final DEF byte-identical.
 
-The open list `signoff/pending` is empty. What stays open beside it: five mutants survive in both releases, within the sign-off's bars, and `tb/README.rst` gives for each why no test at the ports can catch it; the bench's `status` run of release 1.1 runs at one clock ratio and does not reach the decision count's wrap.
+Release 1.2 (`doc/release-1.2.rst`) counts a header whose QP is above 79 as a protocol error. It is a metal-only change on release 1.1's routed database: the patches in `eco/1.2/` apply after release 1.1's, and `eco/1.2/metal.tcl` finds the pin of the error register's cone at which two spare cells of the intake group (an AOI22 and a NAND2) make the logic equal to the patched synthesis's, rewires them and reroutes the eight touched nets. No cell is added, removed, moved or resized, fill stays in place, every base layer of the GDS equals release 1.1's, and only M2 to M7 and V1 to V6 change. `make signoff-1.2` and `make release-1.2` build and sign off release 1.2 with `signoff/tse-1.2.toml`, whose frozen table holds release 1.1's ports, pins, pin order, outline, clock tree, placement and base layers. Release 1.2 is **signed off**: `make signoff-1.2` (commit 92108fb) and `make release-1.2` from a clean clone (commit 8fdd677, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), its three faults caught, the goals of the change met (no cell added, removed, moved or resized, 8 nets rerouted) and every own check passing on the changed database, the base-layer comparison among them (runs/012). Later commits change documents and records only.
 
-Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them (runs/008 and runs/010 list the windows checked; of the 116 windows that release 1.1 changed, twenty-four passing draws checked 113, and three were checked by none); the macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence checks compare with `scan_en` at 0, and the scan shift is checked by the project's own simulation. The sign-off's own comparison of the final netlist with the RTL leaves 936 of its 47,956 compare points (the column lane products) to 64 random runs of 20,000 cycles; the own check `check-equiv-final` proves each release's final netlist equal to its RTL with the team's equivalence checker, all 1,195 of its compare points, none left undecided.
+The open list `signoff/pending` is empty. What stays open beside it: five mutants survive in all three releases, within the sign-off's bars, and `tb/README.rst` gives for each why no input at the ports can make it visible (102 and 106 were worked out again and checked with twin copies for release 1.2, runs/012). The decision count's wrap is tested by `make bench-wrap-1.2` (46 s, on the RTL of release 1.2, outside CI and the sign-off), and the decision that wraps it falls after its capture's edge, not at it.
+
+Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them. Of the 15 windows that release 1.2 changed, five passing draws checked 13 (runs/012); windows (1, 7) and (1, 8), mostly over plane macro a0, were in none of 42 draws listed. Of release 1.1's 116 changed windows, twenty-four draws checked 113 (runs/010), and of the three left, the one at column 12 of row 0 was checked on release 1.2's database, while (1, 16) and (3, 16), over the residual macros, were in no draw. The macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence checks compare with `scan_en` at 0, and the scan shift is checked by the project's own simulation; no gate-level simulation with delays was run. The sign-off's own comparison of the final netlist with the RTL leaves 936 of its 47,956 compare points (the column lane products) to 64 random runs of 20,000 cycles; the own check `check-equiv-final` proves each release's final netlist equal to its RTL with the team's equivalence checker, all 1,195 of its compare points, none left undecided, with the synthesis stages of the same RTL as hints.
 
 ## Targets
 
-Throughput and latency are the bench's figures on the RTL, which release 1.1 leaves unchanged. Timing, clocks, cells, drop and utilization are the sign-off's figures on the routed block of release 1.1 (runs/010), with release 1.0's (runs/008) in parentheses where they differ.
+Throughput and latency are the bench's figures on the RTL, which releases 1.1 and 1.2 leave unchanged. Timing, clocks, cells, drop and utilization are the sign-off's figures on the routed block of release 1.2 (runs/012), with those of releases 1.1 (runs/010) and 1.0 (runs/008) in parentheses where they differ.
 
 | Figure | Target | Measured |
 | --- | --- | --- |
-| Clock `clk` at SS, 0.63 V, 100 C | 889 ps | met: +37.5 ps setup at SS, +6.6 ps hold at FF (1.0: +5.6 ps), non-negative in `func` and `shift` at SS, TT and FF (sign-off `slack`, 36 of 36) |
+| Clock `clk` at SS, 0.63 V, 100 C | 889 ps | met: +37.5 ps setup at SS, +6.4 ps hold at FF (1.1: +6.6 ps, 1.0: +5.6 ps), non-negative in `func` and `shift` at SS, TT and FF (sign-off `slack`, 36 of 36) |
 | Clock `ring_clk` | 5.0 ns | met (same check) |
 | Port registers from the mean clock arrival | 30 ps at most | 19.1 ps at SS (sign-off `clocks`, release 1.0) |
 | Clock-pin slew | 60 ps at most | 39.2 ps at TT (sign-off `clocks`) |
-| Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,164 (1.0: 54,145); 59,693 after routing, taps and fill aside, with 649 hold buffers and 96 spare cells (1.0: 59,410 and 509) |
+| Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,328 for the RTL of release 1.2, whose layout keeps release 1.1's cells (1.1: 54,164, 1.0: 54,145); 59,693 after routing, taps and fill aside, with 649 hold buffers and 96 spare cells, two of them used by release 1.2 (1.0: 59,410 and 509) |
 | Hold buffers | 1,500 at most, the outline's allowance | 649: 149 on macro data pins, 121 on port registers and residual macros, 33 on mixed port ends, 128 on scan hops, 218 between registers (`make eco-hold-report`, runs/009; 1.0: 509) |
 | Die area | 35,925.5 um2 at most, the outline fixed at RTL freeze | 35,925.4 um2 (sign-off goal) |
 | SLVT share of cells | 25% at most | 11.75% after routing (own check) |
@@ -42,7 +44,7 @@ Throughput and latency are the bench's figures on the RTL, which release 1.1 lea
 | 16x16 latency less 40, times lanes | 25,600 lane-cycles at most | 23,928 (2,034 cycles at 12 lanes) |
 | 32x32 latency less 40, times lanes | 204,800 lane-cycles at most | 144,588 (12,089 cycles at 12 lanes) |
 
-Hold at FF is +6.6 ps inside the block of release 1.1, which covers the 4 to 6 ps by which flat timing at a top was seen to read a block's hold worse, so its timing views suffice for hold. With release 1.0 (+5.6 ps) the top must time the block flat (`doc/integration.rst`).
+Hold at FF is +6.4 ps inside the block of release 1.2 and +6.6 ps in release 1.1, which covers the 4 to 6 ps by which flat timing at a top was seen to read a block's hold worse, so their timing views suffice for hold. With release 1.0 (+5.6 ps) the top must time the block flat (`doc/integration.rst`).
 
 ## Tools
 
@@ -56,8 +58,10 @@ The team's synthesis, layout, simulation and equivalence tools, with their versi
 make ci
 ```
 
-This runs the bench, mutant, coverage and design checks of the sign-off, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and then the lock, design and bench checks of release 1.1 on its patched copy.
+This runs the bench, mutant, coverage and design checks of the sign-off, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed design, the floorplan check, and then the lock, design and bench checks of releases 1.1 and 1.2 on their patched copies.
 
 `make signoff` builds the block from a clean checkout to GDS and the hand-off views (`build/handoff/`), runs the whole sign-off and then the project's own checks (`make own-checks`, described in `doc/checks.rst`). Only SIGNOFF PASS is signed off. `make release` does the same with the sign-off's release bars, under which nothing may stay open. `make hold-report`, `make integration-report` and `make units-picture` write the hold buffers by class, the integration figures and the unit picture from the final database. `make signoff-record` does the same with `--record`, which rewrites `runs/signoff.csv` from the run's figures; that file is generated so, and committed after a change that moves the figures.
 
 `make signoff-1.1` and `make release-1.1` build release 1.0's final database, apply the change (`make eco-layout`), write the GDS and views to `build/eco/handoff/`, run the sign-off of `signoff/tse-1.1.toml` and then the own checks on the changed database (`make own-checks-1.1`). `make eco-hold-report`, `make eco-integration-report` and `make eco-pictures` give release 1.1's hold buffers by class, integration figures and pictures.
+
+`make signoff-1.2` and `make release-1.2` build release 1.1's final database, apply the metal-only change (`make eco-1.2-layout`), write the GDS and views to `build/eco-1.2/handoff/`, run the sign-off of `signoff/tse-1.2.toml` and then the own checks on the changed database (`make own-checks-1.2`, with `check-base-layers-1.2`). `make eco-1.2-pictures` draws its pictures, and `make bench-wrap-1.2` runs the decision-count wrap test on its RTL.
