@@ -9,7 +9,10 @@ moved or resized, fill and taps stay in place, and every base layer of
 release 1.1 is reused. Only the masks of M2 to M7 and V1 to V6 change.
 ``make release-1.2`` builds releases 1.0 and 1.1, applies the change and
 runs the sign-off of ``signoff/tse-1.2.toml`` with its release bars, then the
-own checks on the changed database (runs/012).
+own checks on the changed database. From clean clones of commits 8fdd677
+and 9dc0c36 it ended SIGNOFF PASS, with 31 checks passing, frozen among
+them, the three faults of release 1.2 caught, the goals of the change met
+and every own check passing (runs/012).
 
 Function
 ========

@@ -8,7 +8,9 @@ A clean clone of commit 92108fb was built from an empty folder and ran
 (51 minutes, from release 1.1's built database). A clean clone of commit
 8fdd677, which adds only scripts for the records, ran ``make release-1.2``
 with the release bars from an empty folder (56 minutes). The layout ran on
-4 threads and each sign-off with ``-j 4``. Both runs of release 1.2 built
+4 threads and each sign-off with ``-j 4``. A clean clone of commit 9dc0c36,
+which adds the base-layer check to the own checks and the records, ran
+``make release-1.2`` again (48 minutes). All three runs of release 1.2 built
 the same final DEF (SHA-256 d7fb4c64...), and the same figures.
 
 Verdicts
@@ -45,6 +47,12 @@ Verdicts
        applicable
      - 3 of 3
      - all six pass
+   * - ``make release-1.2`` (9dc0c36)
+     - SIGNOFF PASS, release bars
+     - 31 passed, frozen among them; antenna, rebuilt and levels not
+       applicable
+     - 3 of 3
+     - all six pass, and every base layer equal
 
 Release 1.0's clone rebuilt the final DEF of runs/008 byte for byte (SHA-256
 3e79056a...), and release 1.1's that of runs/010 (24b6347e...). The figures
@@ -75,10 +83,10 @@ chains with the 16 spare flops off them, four-state from reset, slots at
 final netlist proved equal to the RTL of release 1.2 (1,195 of 1,195
 points, 19 s). Given release 1.1's final netlist against the same RTL, the
 equivalence check failed (0 of 1,195 proved, ``u_intake.err_event``
-suspect). ``make check-base-layers-1.2``, which joined ``make own-checks-1.2`` after
-these runs, found every base layer of the two streams equal on the working
-tree's build, whose final DEF is the clone's, and fails on the streams of
-releases 1.0 and 1.1.
+suspect). ``make check-base-layers-1.2``, part of ``make own-checks-1.2`` from commit
+ea3021c, found every base layer of the two streams equal, on the working
+tree's build and in the run of 9dc0c36, and fails on the streams of releases
+1.0 and 1.1.
 
 Figures
 =======

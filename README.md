@@ -15,7 +15,7 @@ Release 1.0 is commit 7385b9e (`doc/release-1.0.rst`). It is **signed off and re
 
 Release 1.1 (`doc/release-1.1.rst`) makes the ring's error count saturate and restart at each capture. It is an engineering change on release 1.0's routed database, not a rebuild: the RTL, model and bench changes are patches in `eco/`, and `eco/functional.tcl` replaces the error count's logic cones, places 96 spare cells in eight groups, reroutes the touched nets and repairs hold on extracted wires, with no cell of release 1.0 moved. `make signoff` still rebuilds and signs off release 1.0 (SIGNOFF PASS from clean clones of 2692683 and 9a9ba99, runs/010, and of 92108fb, runs/012); `make signoff-1.1` and `make release-1.1` build and sign off release 1.1 with `signoff/tse-1.1.toml`, whose frozen table holds release 1.0's ports, pins, outline, clock tree and placement. Release 1.1 is **signed off**: from clean clones, `make signoff-1.1` (commit 016a820) and `make release-1.1` (commits 2692683 and 9a9ba99, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), the three faults of release 1.1 caught, the goals of the change met (317 cells added, 34 removed, none moved or resized) and every own check passing on the changed database (runs/010). `make signoff-1.1` passed again from a clean clone of 92108fb (runs/012), with release 1.1's final DEF byte-identical.
 
-Release 1.2 (`doc/release-1.2.rst`) counts a header whose QP is above 79 as a protocol error. It is a metal-only change on release 1.1's routed database: the patches in `eco/1.2/` apply after release 1.1's, and `eco/1.2/metal.tcl` finds the pin of the error register's cone at which two spare cells of the intake group (an AOI22 and a NAND2) make the logic equal to the patched synthesis's, rewires them and reroutes the eight touched nets. No cell is added, removed, moved or resized, fill stays in place, every base layer of the GDS equals release 1.1's, and only M2 to M7 and V1 to V6 change. `make signoff-1.2` and `make release-1.2` build and sign off release 1.2 with `signoff/tse-1.2.toml`, whose frozen table holds release 1.1's ports, pins, pin order, outline, clock tree, placement and base layers. Release 1.2 is **signed off**: `make signoff-1.2` (commit 92108fb) and `make release-1.2` from a clean clone (commit 8fdd677, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), its three faults caught, the goals of the change met (no cell added, removed, moved or resized, 8 nets rerouted) and every own check passing on the changed database, the base-layer comparison among them (runs/012). Later commits change documents and records only.
+Release 1.2 (`doc/release-1.2.rst`) counts a header whose QP is above 79 as a protocol error. It is a metal-only change on release 1.1's routed database: the patches in `eco/1.2/` apply after release 1.1's, and `eco/1.2/metal.tcl` finds the pin of the error register's cone at which two spare cells of the intake group (an AOI22 and a NAND2) make the logic equal to the patched synthesis's, rewires them and reroutes the eight touched nets. No cell is added, removed, moved or resized, fill stays in place, every base layer of the GDS equals release 1.1's, and only M2 to M7 and V1 to V6 change. `make signoff-1.2` and `make release-1.2` build and sign off release 1.2 with `signoff/tse-1.2.toml`, whose frozen table holds release 1.1's ports, pins, pin order, outline, clock tree, placement and base layers. Release 1.2 is **signed off**: `make signoff-1.2` (commit 92108fb) and `make release-1.2` from clean clones (commits 8fdd677 and 9dc0c36, with the release bars) each ended SIGNOFF PASS, with 31 checks passing, `frozen` among them, three not applicable (antenna, rebuilt, levels), its three faults caught, the goals of the change met (no cell added, removed, moved or resized, 8 nets rerouted) and every own check passing on the changed database, the base-layer comparison among them (runs/012). Later commits change documents and records only.
 
 The open list `signoff/pending` is empty. What stays open beside it: five mutants survive in all three releases, within the sign-off's bars, and `tb/README.rst` gives for each why no input at the ports can make it visible (102 and 106 were worked out again and checked with twin copies for release 1.2, runs/012). The decision count's wrap is tested by `make bench-wrap-1.2` (46 s, on the RTL of release 1.2, outside CI and the sign-off), and the decision that wraps it falls after its capture's edge, not at it.
 
