@@ -90,6 +90,10 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDefUnits])}]
 }
 
+proc spare_cell {inst} {
+  return [string match ${::spare_prefix}* [plain_name $inst]]
+}
+
 proc plain_name {object} {
   return [string map {\\ {}} [$object getName]]
 }

@@ -8,10 +8,25 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# electrical and setup repair at the slow corner
+# electrical and setup repair at the slow corner; where the repair may
+# remove buffers, the port nets are held so that each port keeps its own
+set held_nets {}
+if {$hold_port_nets} {
+  set clock_ports [clock_ports]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$bterm getSigType] ni {POWER GROUND} && [plain_name $bterm] ni $clock_ports} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 detailed_placement
 check_placement -verbose

@@ -45,6 +45,12 @@ set site [find_site]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 set die_width [expr {int(ceil([dbu $raw_width] / double($row_height))) * $row_height}]
+if {$fixed_die_width ne ""} {
+  set die_width [dbu $fixed_die_width]
+  if {$die_width % $row_height != 0} {
+    fail "fixed die width $fixed_die_width um is off the row grid"
+  }
+}
 lassign [notch_size $die_width] notch_width notch_height
 set notch_x [expr {$die_width - $notch_width}]
 set notch_y [expr {$die_width - $notch_height}]
@@ -165,6 +171,49 @@ foreach row [$block getRows] {
 puts [format "floorplan: farthest site from a tap in its row %.3f um" [um $worst_reach]]
 if {[um $worst_reach] > $tap_reach} {
   fail "a site lies [um $worst_reach] um from the nearest tap"
+}
+
+# spare cell groups at the places of a table, each group's inputs on a tie
+# cell of its own and its outputs open, kept from the placer and the repairs
+if {$spare_table ne ""} {
+  set orients {N R0 S R180 FN MY FS MX}
+  set spare_groups [dict create]
+  set table [open $spare_table]
+  foreach line [split [read $table] "\n"] {
+    if {$line eq "" || [string match "#*" $line] || [string match "group\t*" $line]} {
+      continue
+    }
+    lassign [split $line "\t"] group name master_name x y orient
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL" || ![dict exists $orients $orient]} {
+      fail "spare line '$line' names no known cell or orientation"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient [dict get $orients $orient]
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    dict lappend spare_groups $group $inst
+  }
+  close $table
+  set spare_count 0
+  dict for {group members} $spare_groups {
+    set ties [lsearch -all -inline -glob [lmap inst $members {[$inst getMaster] getName}] TIELO*]
+    if {[llength $ties] != 1} {
+      fail "spare group $group has [llength $ties] tie cells"
+    }
+    set tie_net [odb::dbNet_create $block ${spare_prefix}${group}_low]
+    foreach inst $members {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] || ([string match TIELO* [[$inst getMaster] getName]] && [$iterm isOutputSignal])} {
+          $iterm connect $tie_net
+        }
+      }
+      $inst setDoNotTouch 1
+      incr spare_count
+    }
+    $tie_net setDoNotTouch 1
+  }
+  puts "floorplan: $spare_count spare cells in [dict size $spare_groups] groups from $spare_table"
 }
 
 # pins by group, spread evenly over each span and put on the layer's tracks

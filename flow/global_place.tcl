@@ -72,7 +72,7 @@ proc source_port {iterm} {
 
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [spare_cell $inst]} {
     continue
   }
   set port [lindex [source_port [$inst findITerm CLK]] 0]
@@ -194,7 +194,7 @@ odb::dbNet_destroy $tie_net
 # scan enables fed from scan_en, through its buffer tree at most
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master] || [string match SDFH* $master]} {
+  if {([string match ICG* $master] || [string match SDFH* $master]) && ![spare_cell $inst]} {
     lassign [source_port [$inst findITerm SE]] port inversions
     if {$port ne "scan_en" || $inversions % 2 != 0} {
       fail "[plain_name $inst] takes its scan enable from '$port' through $inversions inversions"

@@ -2,11 +2,15 @@
 FLOW_DIR ?= build/flow
 LAYOUT_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/tse.v
 LAYOUT_SDC ?= constraints/func.sdc
+LAYOUT_SHIFT_SDC ?= constraints/shift.sdc
+LAYOUT_CONSTRAINT_DIR ?= constraints
+LAYOUT_GRADE ?=
+LAYOUT_GRADE_FILES ?=
 LAYOUT_THREADS ?= 4
-export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_THREADS
+export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_SHIFT_SDC LAYOUT_GRADE LAYOUT_THREADS
 export LAYOUT_DIR := $(FLOW_DIR)
 
-LAYOUT_COMMON := flow/settings.tcl flow/common.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl $(LAYOUT_GRADE) $(LAYOUT_GRADE_FILES)
 LAYOUT_CONSTRAINTS := $(or $(SDC_FILES),$(wildcard constraints/*.sdc constraints/*/*.sdc))
 PLACED_DEF := $(FLOW_DIR)/5_global_place.def
 PLACED_NETLIST := $(FLOW_DIR)/6_detail_place.v
@@ -93,7 +97,7 @@ HANDOFF_COPIES := tse.odb tse.def tse.gds tse_overlap.lef tse.v tse_func.sdc tse
 HANDOFF_VIEWS := $(HANDOFF_COPIES) tse.lef $(VIEW_CORNERS:%=tse_%.lib) $(VIEW_CORNERS:%=tse_%.spef)
 
 $(HANDOFF_DIR)/constraints/func.sdc: $(STAMP_DIR)/views.sha
-	rm -rf $(@D) && mkdir -p $(@D) && cp -r constraints/. $(@D)/
+	rm -rf $(@D) && mkdir -p $(@D) && cp -r $(LAYOUT_CONSTRAINT_DIR)/. $(@D)/
 	sed -i '/set_driving_cell/d' $(@D)/func/electrical.sdc
 
 $(HANDOFF_DIR)/tse.lef: $(STAMP_DIR)/views.sha

@@ -133,7 +133,7 @@ proc order_scan_chains {} {
   }
   set flop_count 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![spare_cell $inst]} {
       incr flop_count
       if {![dict exists $listed [$inst getId]] || [dict get $listed [$inst getId]] != 1} {
         fail "scan flop [plain_name $inst] is in [expr {[dict exists $listed [$inst getId]] ? [dict get $listed [$inst getId]] : 0}] chains after the tree"

@@ -39,6 +39,8 @@ set flow_dir [setting LAYOUT_DIR build/flow]
 
 # floorplan: outline
 set core_utilization 0.54
+# a grade that must fit a given place at the top keeps that outline
+set fixed_die_width ""
 set notch_width_share 0.40
 set notch_height_share 0.45
 set hold_buffer_count 1500
@@ -56,6 +58,10 @@ set plane_macros {u_plane_a0 u_plane_b0 u_plane_c0 u_plane_a1 u_plane_b1 u_plane
 set plane_row_west 0.04
 set plane_channel 7.0
 set plane_pair_gap 2.0
+
+# floorplan: spare cells, none unless a table places them
+set spare_table ""
+set spare_prefix spare_
 
 # floorplan: taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -123,6 +129,7 @@ set layer_adjustments {M2 0.3 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 
 # repair
 set slvt_limit 0.25
+set hold_port_nets 0
 
 # clock tree, built at the slow corner and timed at both
 # The estimate takes M5's resistance for clock wires, about a third of the
@@ -165,3 +172,9 @@ set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0 M7 0.1}
 
 # checks
 set utilization_ceiling 0.70
+
+# a speed grade runs these stages with its own settings over the ones above
+set grade_settings [setting LAYOUT_GRADE ""]
+if {$grade_settings ne ""} {
+  source $grade_settings
+}

@@ -264,7 +264,7 @@ proc report_scan_enable_tree {} {
   }
   set pins 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SE] ne "NULL"} {
+    if {[$inst findITerm SE] ne "NULL" && ![spare_cell $inst]} {
       incr pins
     }
   }
