@@ -15,6 +15,7 @@ include flow/layout.mk
 include scripts/signoff.mk
 include eco/eco.mk
 include eco/1.2/eco.mk
+include grade-1200/grade.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
 
@@ -54,6 +55,7 @@ equiv: $(CI_DIR)/equiv.pass
 
 # bench, each run of the design description as the sign-off runs it
 BENCH_DESIGN ?= design.json
+BENCH_PERIOD_NS ?= 0.889
 
 $(CI_DIR)/bench/files.f: $(BENCH_DESIGN) FORCE
 	@mkdir -p $(@D)
@@ -63,7 +65,7 @@ bench: $(CI_DIR)/bench/files.f
 	@python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' > $(CI_DIR)/bench/runs.txt
 	@while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	  $(SIMULATE) $< $$run +period_ns=0.889 > $(CI_DIR)/bench/$$name.log 2>&1; \
+	  $(SIMULATE) $< $$run +period_ns=$(BENCH_PERIOD_NS) > $(CI_DIR)/bench/$$name.log 2>&1; \
 	  status=$$?; \
 	  last=$$(tail -1 $(CI_DIR)/bench/$$name.log); \
 	  echo "$$name: $$last"; \
@@ -74,14 +76,17 @@ lint:
 	$(LINT) $(FILE_LIST)
 
 # constraints and taps before routing
+SIGNOFF_EARLY_DIR ?= build/signoff-early
+
 signoff-early: $(PLACED_DEF)
-	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
+	$(SIGNOFF) --early $(PLACED_DEF) --out $(SIGNOFF_EARLY_DIR)
 
 signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
-# what CI runs, the benches of releases 1.1 and 1.2 on their patched copies
-# last; the sign-off's own checks take eight cores there, since CI runs alone
+# what CI runs, the benches of releases 1.1 and 1.2 on their patched copies,
+# then the grade's bench, placement and early sign-off; the sign-off's own
+# checks take eight cores there, since CI runs alone
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
@@ -92,6 +97,10 @@ ci:
 	signoff run signoff/tse-1.1.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.1
 	$(MAKE) eco-1.2-source
 	signoff run signoff/tse-1.2.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.2
+	$(MAKE) grade-source
+	signoff run signoff/tse-1200.toml -j 8 --only lock,design,bench --out build/signoff-ci-1200
+	$(MAKE) grade-signoff-early
+	$(MAKE) grade-layout-check
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff
