@@ -871,3 +871,112 @@ in the next cycle.
 Port delays count from the mean clock arrival at the registers, so port
 registers stay on the balanced tree within 30 ps of that mean. SLVT cells
 are at most 25% of all cells, with LVT as the base Vt.
+
+Budgets of the 1,200 MHz grade
+------------------------------
+
+The 1,200 MHz grade has the function, outline and pins of this block with
+``clk`` at 833 ps, the same uncertainty and derates, ``res_*`` at 334 ps,
+``dec_*``, ``rst_n`` and the scan ports at 417 ps in ``func``, and the ring
+and ``shift`` budgets unchanged. Its budgets are derived from the routed
+block of release 1.2, timed at SS once with the constraints of release 1.2
+and once with the grade's (``make grade-budgets``). A register-to-register
+path loses 56 ps, the difference of the periods. A residual port path loses
+35 ps and a decision, reset or scan port path 28 ps, because their budgets
+shrink too.
+
+A budget is the delay from the launch clock pin, or from the port, to the
+capture pin that the worst path of its class may use at SS at 833 ps with
+the clock arrivals of release 1.2. It is the path's present delay plus its
+slack at 833 ps. The figures are on the flow's extraction, which reads the
+worst path 7 ps below the sign-off's extraction (+30.5 against +37.5 ps).
+Every class with less than 56 ps at 889 ps has a closing plan. The SLVT
+figure is the slack at 833 ps with every LVT cell of the worst path in its
+SLVT twin, with the routed wires unchanged.
+
+.. list-table:: Path classes of the grade at SS
+   :header-rows: 1
+
+   * - Class
+     - Ends under 56 ps at 889 ps
+     - Worst slack at 889 and 833 ps
+     - Budget at 833 ps (used now)
+     - Closing
+   * - Macro read into its capture register
+     - 0
+     - +558.2, +502.2 ps
+     - 742.8 ps (240.6 ps)
+     - none, the capture registers stay beside the macros
+   * - Accumulator add and clear
+     - 0
+     - +69.4, +13.4 ps
+     - 762.4 ps (749.0 ps)
+     - none, the worst path is the column group's clear control
+   * - Residual ports
+     - 3
+     - +46.8, +11.8 ps
+     - 390.3 ps (378.5 ps)
+     - none, the worst ends are write data pins of ``u_res_buf0`` behind
+       their hold buffers
+   * - Decision ports
+     - 0
+     - +100.7, +72.7 ps
+     - 322.3 ps (249.6 ps)
+     - none
+   * - Reset and scan ports in ``func``
+     - 0
+     - +114.2, +86.2 ps
+     - 365.0 ps (278.8 ps)
+     - none
+   * - Dequantize and reconstruction in the cost unit
+     - 12
+     - +30.5, -25.5 ps
+     - 790.2 ps (815.7 ps)
+     - SLVT on the path's 8 LVT cells (-0.5 ps) and sizing, then up to
+       30 ps of useful skew on the reconstruction registers, whose own
+       paths keep +143.2 ps at 833 ps
+   * - Multiplies into the product registers of the lanes and of the
+       secondary transform
+     - 62
+     - +34.3, -21.7 ps
+     - 760.2 ps (781.9 ps)
+     - SLVT on the path's 9 LVT cells (+6.2 ps) and sizing of the
+       broadcast word registers' loads (109.6 ps from clock to output at
+       13 loads), then useful skew on the product registers, whose own
+       paths keep +315.6 ps
+   * - Rate cost sum (``u_cost.rate_cost``)
+     - 8
+     - +36.8, -19.2 ps
+     - 753.6 ps (772.8 ps)
+     - SLVT on the path's LVT cells (+4.7 ps) and sizing
+   * - Cost lane difference (``u_cost.lane[*].u_lane.difference``)
+     - 2
+     - +43.5, -12.5 ps
+     - 764.4 ps (776.9 ps)
+     - SLVT on the path's LVT cells (+36.6 ps)
+   * - Enables of the best-slot clock gates (``u_cost.slot_best[*]``)
+     - 2
+     - +42.9, -13.1 ps
+     - 686.1 ps (699.2 ps)
+     - SLVT on the path's LVT cells (+26.0 ps)
+   * - Energy sum of the intake (``u_intake.energy``)
+     - 7
+     - +50.9, -5.1 ps
+     - 758.7 ps (763.8 ps)
+     - SLVT on the path's LVT cells (+11.5 ps)
+   * - Scan shift at 10 ns
+     - 0
+     - setup +6,670.2 ps at both, hold +22.9 ps
+     - 3.0 ns at every port
+     - none, hold does not depend on the period
+
+The last four named classes hold the ends under 56 ps that no path class
+above contains. At 833 ps 93 ends miss, with -878.6 ps in sum, all of them
+in the classes that have a closing plan.
+
+Useful skew is given only to inner registers. Port registers stay within
+30 ps of the mean clock arrival, clock-pin slew stays at most 60 ps, and
+every skewed register's hold is timed again at FF. SLVT cells stay under
+25% (11.75% in release 1.2). A pipeline stage is an RTL change and is
+allowed only with a reason from the grade's own placed or routed timing
+report.

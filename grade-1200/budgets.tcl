@@ -68,8 +68,8 @@ proc start_object {pin} {
   return [$pin instance]
 }
 
-# worst slack of the register's own paths, in or out, or empty for a port or macro
-proc register_slack {side direction pin} {
+# worst setup slack of the register's own paths, in or out, or empty for a port or macro
+proc register_slack {direction pin} {
   if {[get_property $pin is_port]} {
     return ""
   }
@@ -159,7 +159,7 @@ proc path_stages {class side path} {
   set logic [expr {$arrival - $first}]
   return [list [get_full_name $start] [get_full_name $end] [ps $slack] [ps $launch] [ps $input] [ps $head] $cells $slvt \
     [ps $logic] [ps $data] [ps $capture] [ps $pessimism] [ps [expr {abs($check)}]] [ps [expr {abs($output)}]] \
-    [register_slack max to $start] [register_slack max from $end] \
+    [register_slack to $start] [register_slack from $end] \
     [expr {$side eq "max" ? [ps [slvt_slack $path]] : ""}]]
 }
 
@@ -169,6 +169,7 @@ set residual_inputs [get_ports {res_valid res_hdr res_data[*]}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set lane_pattern {u_row.lane[*].u_lane u_col.group[*].lane[*].u_lane}
+set cost_lanes {u_cost.lane[*].u_lane}
 if {$mode eq "func"} {
   set classes [dict create \
     "sram read" [list [list -from $macros]] \
@@ -177,7 +178,7 @@ if {$mode eq "func"} {
     "decision ports" [list [list -from [get_ports dec_ready]] [list -to [get_ports {dec_valid dec_data[*]}]]] \
     "reset and scan ports" [list [list -from [get_ports rst_n]] [list -from $scan_inputs] [list -to $scan_outputs]] \
     "cost reconstruction" [list [list -to [get_cells {u_cost.lane[*].u_lane.reconstruction*}]]] \
-    "lane products" [list [list -to [get_cells [concat [lmap lane [concat $lane_pattern u_cost.lane[*].u_lane] \
+    "lane products" [list [list -to [get_cells [concat [lmap lane [concat $lane_pattern $cost_lanes] \
       {string cat $lane .product*}] u_sec.product*]]]]]
   set sides [dict create max [dict keys $classes]]
 } else {

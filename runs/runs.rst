@@ -136,3 +136,12 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; no deck marker outside the stock rules
      - 59,693 cells, 10,828 um2
+   * - 013 budgets of the 1,200 MHz grade from release 1.2's routed block
+     - 09a76eb
+     - timing of the routed block at SS with both constraint sets
+     - +30.5 at 889 ps, -25.5 at 833 ps (flow)
+     - -0.88 at 833 ps
+     - +15.4 at SS, ``shift`` (flow)
+     - -
+     - -
+     - 59,693 cells, 10,828 um2 (release 1.2)
