@@ -90,6 +90,37 @@ Checks
        and its report has every compare point proved
      - a netlist copy in which the NAND2 ahead of
        ``u_row.u_transposer.pw_data_a[11]`` was made a NOR2
+   * - ``check-clock-slew``
+     - the database, the SPEF of each corner and the SDC of both modes in
+       the hand-off folder
+     - at SS, TT and FF, in ``func`` and ``shift``, the slew at every input
+       pin that a clock reaches is at most 60 ps. These are the register,
+       macro and clock gate clock pins and the inputs of the buffers and
+       gates of the tree. At least one pin is checked, and every net of the
+       tree has parasitics.
+     - a database copy whose clock buffer with the most loads was cut to a
+       BUFx2 (fault ``weak_clock_buffer``), which left its 64 register clock
+       pins at 248.7 ps at SS
+   * - ``check-port-registers``
+     - the same files
+     - at every corner and in both modes, the clock arrival at each register
+       on a port path is within 30 ps of the mean arrival of the port
+       registers of its clock, and every clock has port registers
+     - a database copy with a hold buffer between the tree and the clock pin
+       of the port register ``u_row.pos_x[3]`` (fault
+       ``port_register_late``), 75.6 ps late at SS, 53.2 ps at TT and
+       40.1 ps at FF
+   * - ``check-abstract-pins``
+     - the abstract and release 1.2's abstract
+       (``build/eco-1.2/handoff/tse.lef``)
+     - the SIZE, the signal pins in their order, with direction, use and
+       every shape's layer and rectangle, and the supply pins with their use
+       and shapes equal those of release 1.2. Obstructions and other lines
+       are listed but not judged. A line of a pin that the script cannot
+       parse fails the check.
+     - copies of release 1.1's abstract with the first two pins swapped,
+       with a rectangle of ``dec_data[10]`` moved 0.144 um east, and with
+       one VDD shape removed (fault ``abstract_pins``, all three at once)
 
 Each kind of view is parsed as far as its kind shows:
 
@@ -339,11 +370,112 @@ The configuration of release 1.2 adds three faults: the patch counting QP
 ``status`` run, and the patch's NAND2 as a new cell beside its spare in the
 change's DEF, caught by the sign-off's frozen check of the base layers.
 
-Clock slew
-----------
+Checks of the 1,200 MHz grade
+-----------------------------
 
-The constraints set no ``set_max_transition -clock_path``, nor any other
-transition limit, so there is no own clock slew check.
+The grade adds ``check-clock-slew``, ``check-port-registers`` and
+``check-abstract-pins``, which ``scripts/grade_checks.mk`` defines. The
+constraints set no transition limit on the clock path, so the slew check
+holds the tree to 60 ps itself. The port register check repeats the spread
+that the clock tree stage judges, on the final database with the extracted
+parasitics, at all three corners.
+
+The first two checks run ``scripts/clock_slew.tcl`` and
+``scripts/port_registers.tcl`` in one layout session a corner, since with
+several corners loaded the fast one takes the slow one's delays. Each
+session reads the corner's libraries, the database, both SDC files, each as
+a mode, and the corner's SPEF, and times one scene a mode. The written SDC
+binds every driving cell to the SS library, which the other corners do not
+load, so each mode reads a copy without ``-library`` from the check's folder.
+A name of the SDC that matches nothing fails the check.
+
+The slew is the greater of the late rising and falling slews at each pin.
+The tree is found by walking forward from each clock port, through the
+clock gates, up to the register and macro clock pins. The arrival at a
+register is taken midway between its early and late arrival, as at the clock
+tree stage, and the port registers are found as in that stage: the
+registers that an input port reaches, or that reach an output port, through
+logic alone, with ``scan_en`` and the clock ports left out. Macros and clock
+gates on port paths are printed and left out. A clock net without parasitics
+fails both checks, because it would be timed as a bare load.
+
+``scripts/lef_pins.py`` reads both abstracts as text. It judges the SIZE,
+the signal pins and the supply pins (``USE POWER`` and ``USE GROUND``), and
+compares coordinates as decimals. The shapes of a pin are compared as a set
+within each port, so their order within the port is free.
+
+The checks were run on the hand-off views of release 1.2, where all three
+passed, and on release 1.1's, whose figures differ by 0.1 ps at most. A
+session took about 10 s on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst clock pin
+     - Worst register clock pin
+     - Port registers of ``clk``, worst from the mean
+     - Port registers of ``ring_clk``, worst from the mean
+   * - SS
+     - 59.1 ps
+     - 53.8 ps
+     - 245, mean 262.7 ps, +17.6 ps
+     - 78, mean 132.2 ps, +5.1 ps
+   * - TT
+     - 48.6 ps
+     - 40.1 ps
+     - 245, mean 195.2 ps, +12.9 ps
+     - 78, mean 98.7 ps, +3.4 ps
+   * - FF
+     - 44.6 ps
+     - 33.7 ps
+     - 245, mean 157.4 ps, +9.7 ps
+     - 78, mean 79.5 ps, +2.9 ps
+
+Both modes gave the same figures. Each corner and mode checked 17,602 pins:
+15,763 register, 8 macro, 176 clock gate and 1,655 buffer pins. The worst
+pin is the input of ``clkbuf_leaf_7__016384_`` at every corner, 0.9 ps
+under the limit at SS. The worst register clock pin is
+``u_row.lane[2].u_lane.accumulator[3][10]``, and the worst port register
+``u_row.pos_x[3]`` for ``clk`` and ``u_ring.shadow[0]`` for ``ring_clk``,
+the same registers that the sign-off names. The sign-off reads 39.2 ps at
+that register clock pin at TT, against 40.1 ps here. The hand-off folder
+holds one extraction under all three SPEF names, so the corners differ in
+their cell delays alone. Seven cells on port paths were left out: the two
+result buffer macros, four clock gates and the inverter ``_076246_``, whose
+output drives nothing.
+
+With the buffer of 64 loads cut to a BUFx2 the slew check printed, at SS::
+
+   clock-slew: SS func 17602 pins (15763 register, 8 macro, 176 clock gate, 1655 buffer), worst 248.7 ps at u_row.lane[7].u_lane.accumulator[0][0]$_DFFE_PP_/CLK
+   FAIL: 64 pins over 60 ps in SS func, the worst u_row.lane[7].u_lane.accumulator[0][0]$_DFFE_PP_/CLK
+
+and failed at TT (169.6 ps) and FF (129.6 ps) in both modes as well. With the
+hold buffer ahead of ``u_row.pos_x[3]`` the port register check printed::
+
+   port-registers: SS func clk over 30 ps: u_row.pos_x[3]$_DFFE_PP_/CLK at 338.5 ps, +75.6 ps
+   FAIL: 1 port registers of clk over 30 ps from their mean in SS func, the worst u_row.pos_x[3]$_DFFE_PP_
+   FAIL: 2 clock nets without parasitics, driven by clkbuf_leaf_121_clk/Y, port_register_late_buffer/Y
+
+at every corner and in both modes. The SPEF no longer fits the leaf net that
+the buffer split, so the check also fails on the two nets without
+parasitics. A missing SPEF failed the slew check before the session timed
+anything (``CHECK_SPEF: ... is missing or empty``).
+
+Release 1.1's abstract passed the pin check against release 1.2's, with 93
+obstruction lines only in the reference and 102 only in release 1.1 listed.
+The bad copies failed with::
+
+   differs: signal pins out of order from position 1: dec_data[0] where the reference has clk
+   differs: pin dec_data[10]: lacks M5 RECT 121.344 0 121.368 0.084
+   differs: pin dec_data[10]: has M5 RECT 121.488 0 121.512 0.084, not in the reference
+   differs: pin VDD: lacks M9 RECT 4.2 -0.009 5.4 189.549
+   FAIL: 4 differences in the pins of ... against build/eco-1.2/handoff/tse.lef
+
+and each of the three faults alone failed on its own line. A pin with a
+``TAPERRULE`` line failed as an unparsed line, and an abstract cut at 800 kB
+as not closed. The faults were run on copies outside the build, and none of
+them is yet in a sign-off configuration.
 
 Inputs
 ======
@@ -382,6 +514,8 @@ fails it. Each input is a make variable that can be set on the command line.
    * - ``HANDOFF_LIBERTY``, ``HANDOFF_SPEF``, ``HANDOFF_SDC``
      - ``tse_ss``, ``tse_ff`` and ``tse_tt`` with ``.lib`` and ``.spef``,
        and ``tse_func.sdc`` and ``tse_shift.sdc``
+   * - ``REFERENCE_LEF``
+     - ``build/eco-1.2/handoff/tse.lef``
 
 For release 1.1 the equivalence check takes
 ``CHECK_FILE_LIST=build/eco/src/rtl/files.f`` and
