@@ -4,7 +4,10 @@ Design review table
 
 Before design work, concrete cases were worked through the requirements and
 the plan, and the plan was fixed where a case failed. A second set of cases,
-worked later against the plan as fixed, added rows 15 to 19. Every row below gives the failing case, its
+worked later against the plan as fixed, added rows 15 to 19. Rows 20 to 25
+come from a review of the budgets of the 1,200 MHz grade, in which the worst
+path of each class was timed again from the routed block of release 1.2 at
+889 and 833 ps. Every row below gives the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 "Open" in the last column means that the covering test or run has not been
 run yet on the design as it stands.
@@ -169,3 +172,80 @@ run yet on the design as it stands.
      - a fourth admission condition: the secondary transform must be due to
        finish every earlier CU by the time this CU's column pass starts
      - run ``latency`` with the sequence 8x8, 8x8, 8x8, 16x16
+   * - 20
+     - The worst path of each class was timed again at SS in one session at
+       889 ps and one at 833 ps, on the flow's extraction. Every worst slack
+       and every budget (the present delay plus the slack at 833 ps, such as
+       815.7 ps and -25.5 ps giving 790.2 ps for the reconstruction) came out
+       as the specification gives them, within 0.1 ps. The sign-off's SS
+       extraction read +37.3 ps at 889 ps.
+     - none
+     - none needed
+     - run 013, Budgets of the 1,200 MHz grade from release 1.2's block
+   * - 21
+     - At 833 ps the 31,652 register ends on ``clk`` lost exactly 56.0 ps,
+       the residual port paths 35.0 ps, and the decision, reset and scan port
+       paths of chains 0 to 7 lost 28.0 ps. The ports of chain 8 are timed
+       against ``ring_clk``, whose period does not change, so their paths
+       gain 28 ps (``scan_out[8]`` from +4,326.6 to +4,354.6 ps), and 165
+       ends inside ``ring_clk`` do not move.
+     - minor
+     - the statement of the losses should name the ``clk`` ports only; no
+       margin is at risk
+     - run 013
+   * - 22
+     - All 96 ends under 56 ps at 889 ps lie in a class, and 93 miss at
+       833 ps with -878.1 ps in sum, not -878.6 ps. Two groups outside every
+       class sit just above the cut with no budget or plan:
+       ``u_intake.squares[20]`` at +56.0 ps (+0.0 ps at 833 ps) and
+       ``u_cost.sum_discarded[29]`` at +57.3 ps (+1.3 ps). The intake squares
+       were the fourth worst group of the grade's first layout (+38.8 ps).
+     - minor
+     - the cut should keep a guard band of a few picoseconds (60 ps takes in
+       both groups), and each group so added needs a plan
+     - run 013 and the grade's first sign-off timing run
+   * - 23
+     - The 8 and 9 LVT cells on the worst reconstruction and product paths
+       were confirmed. With every LVT cell on the worst paths of all 93
+       failing ends in its SLVT twin (367 cells), the SLVT share rises from
+       11.75% to 12.4% of 59,693 cells, and 3 ends still miss. All 3 are
+       cost lane products launched from ``u_cost.lane[*].u_lane.magnitude[4]``
+       (-9.7 ps into ``u_cost.lane[1].u_lane.product[26]``), which do not pass
+       the row's broadcast word registers that the product plan sizes (13
+       loads, 109.6 ps from clock to output).
+     - minor
+     - the product class's plan should name the cost lanes' magnitude paths,
+       which need about 10 ps of useful skew; their product registers keep at
+       least +431 ps downstream
+     - run 013, whose SLVT figure covers only the worst path of each class
+   * - 24
+     - The downstream slack quoted for useful skew is that of the worst
+       register alone. The 12 failing reconstruction registers keep at least
+       +129.4 ps (``reconstruction[19]``, not +143.2 ps), and the failing
+       product registers +297.9 ps (``u_sec.product[0][15]``, not
+       +315.6 ps), both ample for 30 ps. Hold into their D pins at FF is
+       52.5 ps or more. The scan hops into them from registers left unskewed
+       hold only 11.5 ps at FF (``u_sec.product[3][21]``), 14.4 ps
+       (``u_row.lane[11].u_lane.product[15]``) and 16.0 ps
+       (``u_cost.lane[3].u_lane.reconstruction[19]``), in ``shift`` as in
+       ``func``, so more than about 11 ps of skew breaks shift hold.
+     - minor
+     - the skew is held under the scan hops' hold margin, or those hops get
+       hold buffers; shift hold at FF is timed again with the skew in place
+     - Open: shift and functional hold at FF of the grade's layout with the
+       skew
+   * - 25
+     - The grade's first layout passed its sign-off timing at +34.2 ps of
+       setup at SS and +5.4 ps of hold at FF, but not as the plan predicted.
+       Its worst group is the column group kernel
+       (``u_col.u_kernel.group[1].mode[1]`` to
+       ``u_col.group[1].u_group.kernel[21]``, 7 ends under 56 ps), which no
+       class names and which had +97.4 ps at 889 ps in release 1.2. Next come
+       the cost lane products from ``magnitude[4]`` (+34.4 ps), the
+       reconstruction (+37.4 ps) and the unclassified intake squares
+       (+38.8 ps). That layout was built before the budgets were derived, at
+       12.02% SLVT, so it was not closed by the plan.
+     - minor
+     - the classes and budgets are derived again from the grade's own routed
+       result, with the kernel group and the intake squares as classes
+     - the grade's first sign-off timing run

@@ -881,9 +881,11 @@ The 1,200 MHz grade has the function, outline and pins of this block with
 and ``shift`` budgets unchanged. Its budgets are derived from the routed
 block of release 1.2, timed at SS once with the constraints of release 1.2
 and once with the grade's (``make grade-budgets``). A register-to-register
-path loses 56 ps, the difference of the periods. A residual port path loses
-35 ps and a decision, reset or scan port path 28 ps, because their budgets
-shrink too.
+path on ``clk`` loses 56 ps, the difference of the periods. A residual port
+path loses 35 ps and a decision, reset or scan port path on ``clk`` 28 ps,
+because their budgets shrink too. The ports of scan chain 8 are timed
+against ``ring_clk``, so they gain 28 ps, and paths inside ``ring_clk`` do
+not move.
 
 A budget is the delay from the launch clock pin, or from the port, to the
 capture pin that the worst path of its class may use at SS at 833 ps with
@@ -932,9 +934,9 @@ SLVT twin, with the routed wires unchanged.
      - 12
      - +30.5, -25.5 ps
      - 790.2 ps (815.7 ps)
-     - SLVT on the path's 8 LVT cells (-0.5 ps) and sizing, then up to
-       30 ps of useful skew on the reconstruction registers, whose own
-       paths keep +143.2 ps at 833 ps
+     - SLVT on the path's 8 LVT cells (-0.5 ps) and sizing, then useful
+       skew on the reconstruction registers, whose own paths keep at least
+       +129.4 ps at 833 ps
    * - Multiplies into the product registers of the lanes and of the
        secondary transform
      - 62
@@ -942,8 +944,10 @@ SLVT twin, with the routed wires unchanged.
      - 760.2 ps (781.9 ps)
      - SLVT on the path's 9 LVT cells (+6.2 ps) and sizing of the
        broadcast word registers' loads (109.6 ps from clock to output at
-       13 loads), then useful skew on the product registers, whose own
-       paths keep +315.6 ps
+       13 loads). The cost lanes' products from ``magnitude[4]`` do not pass
+       those registers and keep -9.7 ps with every LVT cell in SLVT, so they
+       need sizing or about 10 ps of useful skew on the product registers,
+       whose own paths keep at least +297.9 ps
    * - Rate cost sum (``u_cost.rate_cost``)
      - 8
      - +36.8, -19.2 ps
@@ -971,12 +975,20 @@ SLVT twin, with the routed wires unchanged.
      - none, hold does not depend on the period
 
 The last four named classes hold the ends under 56 ps that no path class
-above contains. At 833 ps 93 ends miss, with -878.6 ps in sum, all of them
-in the classes that have a closing plan.
+above contains. At 833 ps 93 ends miss, with -878.1 ps in sum, all of them
+in the classes that have a closing plan. Two groups lie just above the cut
+and are budgeted with the energy sum: the intake's squares
+(``u_intake.squares``, +56.0 ps at 889 ps, +0.0 ps at 833 ps) and the
+discarded energy sum (``u_cost.sum_discarded``, +57.3 ps and +1.3 ps).
+Every path within 60 ps of failing at 833 ps gets SLVT and sizing from the
+repair like the classes above.
 
 Useful skew is given only to inner registers. Port registers stay within
 30 ps of the mean clock arrival, clock-pin slew stays at most 60 ps, and
-every skewed register's hold is timed again at FF. SLVT cells stay under
+every skewed register's hold is timed again at FF. The scan hops into the
+failing reconstruction and product registers hold only 11.5 to 16.0 ps at
+FF in both modes, so skew on those registers is kept under 11 ps, or the
+hops get hold buffers. SLVT cells stay under
 25% (11.75% in release 1.2). A pipeline stage is an RTL change and is
 allowed only with a reason from the grade's own placed or routed timing
 report.
