@@ -140,8 +140,15 @@ foreach object [concat $tree_cells [list $scan_root]] {
 puts "scan: [llength $scan_loads] scan enable pins on a tree of $level levels in place of [llength $scan_buffers] buffers"
 
 estimate_parasitics -placement
+set tree_options {}
+if {$clock_buffer_distance ne ""} {
+  lappend tree_options -distance_between_buffers $clock_buffer_distance
+}
+if {$clock_trunk_buffer ne ""} {
+  lappend tree_options -tree_buf $clock_trunk_buffer
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew
+  -max_skew $clock_max_skew -max_slew $clock_max_slew {*}$tree_options
 
 # each macro hangs on the parent of the leaf buffer that clocks the nearest
 # register of the ungated tree, through a strong buffer of its own, so that it

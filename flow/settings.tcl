@@ -145,6 +145,8 @@ set macro_clock_lead 55
 set macro_lead_scene ss
 set clock_max_skew 20
 set clock_max_slew 55
+set clock_buffer_distance ""
+set clock_trunk_buffer ""
 set port_register_spread 30
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L

@@ -62,7 +62,8 @@ $(GRADE_LAYOUT_TARGETS:%=grade-%): grade-%: $(GRADE_SYNTH_DIR)/tse.v
 # clock tree's slew and port registers at every corner and the abstract's
 # pins against release 1.2's
 GRADE_RTL_FILES = $(shell sed -e 's@\(#\|//\).*@@' $(GRADE_FILE_LIST) 2>/dev/null)
-GRADE_OWN_CHECKS := $(OWN_CHECKS) check-clock-slew check-port-registers check-abstract-pins
+GRADE_EXTRA_CHECKS := check-clock-slew check-port-registers check-abstract-pins
+GRADE_OWN_CHECKS := $(filter-out $(GRADE_EXTRA_CHECKS),$(OWN_CHECKS)) $(GRADE_EXTRA_CHECKS)
 GRADE_CHECK_VARS = $(GRADE_LAYOUT_VARS) CHECK_DIR=$(GRADE_DIR)/checks CHECK_RTL="$(GRADE_RTL_FILES)" \
   CHECK_FILE_LIST=$(GRADE_FILE_LIST) CHECK_STAGES=$(GRADE_SYNTH_DIR)/stages REFERENCE_LEF=$(ECO12_HANDOFF_DIR)/tse.lef
 
@@ -71,7 +72,7 @@ GRADE_CHECK_VARS = $(GRADE_LAYOUT_VARS) CHECK_DIR=$(GRADE_DIR)/checks CHECK_RTL=
 own-checks-1200: $(GRADE_FILE_LIST) $(ECO12_HANDOFF_DIR)/tse.lef
 	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS) OWN_CHECKS="$(GRADE_OWN_CHECKS)"
 
-$(GRADE_OWN_CHECKS:%=grade-%): grade-%: $(GRADE_FILE_LIST)
+$(GRADE_OWN_CHECKS:%=grade-%) grade-check-notch: grade-%: $(GRADE_FILE_LIST)
 	$(MAKE) --no-print-directory $* $(GRADE_CHECK_VARS)
 
 # the constraints and taps on the placed grade
