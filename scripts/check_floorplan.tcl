@@ -251,7 +251,7 @@ proc scan_loads {net scan_out} {
 
 set flops [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [plain $inst]]} {
     dict set flops [plain $inst] 0
   }
 }
