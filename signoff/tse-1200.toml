@@ -46,3 +46,87 @@ reason = "the shadow is still while its update request is high, and the core loa
 scheme = "qualified"
 from = ["u_ring_core.hold*"]
 reason = "the hold register is still while its capture acknowledge is high, and the ring loads the chain's status part from it only when the synchronized acknowledge rises"
+
+# the faults of the 889 ps block, planted in the grade's copy and build
+[[fault]]
+name = "scan_out_of_order"
+build = "python3 tests/faults/swap_scan_inputs.py build/tse-1200/flow"
+command = "make grade-check-scan-shift"
+says = "the netlist and the chain list differ"
+needs = ["build/tse-1200/flow/9_eco.v"]
+
+[[fault]]
+name = "busy_without_reset"
+build = "make grade-source && patch -p1 -s -d build/tse-1200/src < tests/faults/busy_without_reset.patch"
+command = "make grade-check-xprop"
+says = "XPROP FAIL"
+needs = ["build/tse-1200/flow/9_eco.v"]
+
+[[fault]]
+name = "lane_register_moved"
+build = "FAULT_FLOW_DIR=build/tse-1200/flow make -f tests/faults/faults.mk fault-move_lane_register"
+command = "make grade-check-slots"
+says = "from their slots"
+needs = ["build/tse-1200/flow/6_detail_place.odb", "build/tse-1200/flow/8_route.odb", "build/tse-1200/flow/9_eco.odb"]
+
+[[fault]]
+name = "slvt_over_share"
+build = "FAULT_FLOW_DIR=build/tse-1200/flow make -f tests/faults/faults.mk fault-swap_to_slvt"
+command = "make grade-check-slvt-util"
+says = "over 25%"
+needs = ["build/tse-1200/flow/9_eco.odb"]
+
+[[fault]]
+name = "shape_in_notch"
+build = "python3 tests/faults/notch_shape.py build/tse-1200/handoff/tse.lef"
+command = "make grade-check-notch"
+says = "holds 1 shape of"
+needs = ["build/tse-1200/handoff/tse.lef"]
+
+# review findings
+[[fault]]
+name = "macro_ors_writes"
+build = "make grade-source && patch -p1 -s -d build/tse-1200/src < tests/faults/macro_ors_writes.patch"
+fails = "bench:run/test=reuse"
+
+[[fault]]
+name = "admission_without_backlog"
+build = "make grade-source && patch -p1 -s -d build/tse-1200/src < tests/faults/admission_without_backlog.patch"
+fails = "bench:run/test=latency"
+
+[[fault]]
+name = "ack_held_in_reset"
+build = "make grade-source && patch -p1 -s -d build/tse-1200/src < tests/faults/ack_held_in_reset.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+name = "discarded_energy_dropped"
+build = "make grade-source && patch -p1 -s -d build/tse-1200/src < tests/faults/discarded_energy_dropped.patch"
+fails = "bench:run/test=edges"
+
+[[fault]]
+name = "sync_one_stage"
+build = "make grade-source && patch -p1 -s -d build/tse-1200/src < tests/faults/sync_one_stage.patch && make grade-synth && FAULT_NETLIST=build/tse-1200/synth/tse.v FAULT_DEF=build/tse-1200/flow/9_eco.def make -f tests/faults/faults.mk fault-link_synthesized"
+fails = "crossings:synchroniser/u_ring.upd_req*"
+
+# the grade's own checks
+[[fault]]
+name = "weak_clock_buffer"
+build = "FAULT_DB=build/tse-1200/handoff/tse.odb make -f tests/faults/faults.mk fault-weak_clock_buffer"
+command = "make grade-check-clock-slew"
+says = "pins over 60 ps"
+needs = ["build/tse-1200/handoff/tse.odb", "build/tse-1200/handoff/tse_ss.spef", "build/tse-1200/handoff/tse_tt.spef", "build/tse-1200/handoff/tse_ff.spef"]
+
+[[fault]]
+name = "port_register_late"
+build = "FAULT_DB=build/tse-1200/handoff/tse.odb make -f tests/faults/faults.mk fault-port_register_late"
+command = "make grade-check-port-registers"
+says = "over 30 ps from their mean"
+needs = ["build/tse-1200/handoff/tse.odb", "build/tse-1200/handoff/tse_ss.spef", "build/tse-1200/handoff/tse_tt.spef", "build/tse-1200/handoff/tse_ff.spef"]
+
+[[fault]]
+name = "abstract_pins"
+build = "python3 tests/faults/abstract_pins.py build/tse-1200/handoff/tse.lef"
+command = "make grade-check-abstract-pins"
+says = "out of order"
+needs = ["build/tse-1200/handoff/tse.lef", "build/eco-1.2/handoff/tse.lef"]

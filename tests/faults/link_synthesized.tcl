@@ -5,8 +5,10 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_verilog build/synth/tse.v
+set netlist [expr {[info exists ::env(FAULT_NETLIST)] ? $::env(FAULT_NETLIST) : "build/synth/tse.v"}]
+set def [expr {[info exists ::env(FAULT_DEF)] ? $::env(FAULT_DEF) : "build/flow/9_eco.def"}]
+read_verilog $netlist
 link_design tse
 
-write_def build/flow/9_eco.def
-puts "fault: build/synth/tse.v linked into build/flow/9_eco.def"
+write_def $def
+puts "fault: $netlist linked into $def"

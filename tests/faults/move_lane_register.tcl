@@ -1,8 +1,9 @@
-read_db build/flow/9_eco.odb
+set flow [expr {[info exists ::env(FAULT_FLOW_DIR)] ? $::env(FAULT_FLOW_DIR) : "build/flow"}]
+read_db $flow/9_eco.odb
 set block [ord::get_db_block]
 
 # the first lane register of the slot table, 2 um east
-set table [open build/flow/slots.tsv]
+set table [open $flow/slots.tsv]
 gets $table
 lassign [split [gets $table] \t] name
 close $table
@@ -13,5 +14,5 @@ $inst setPlacementStatus PLACED
 $inst setLocation [expr {$x + 2 * [$block getDefUnits]}] $y
 $inst setPlacementStatus $status
 
-write_db build/flow/9_eco.odb
+write_db $flow/9_eco.odb
 puts "fault: $name moved 2 um east"

@@ -1,6 +1,7 @@
 import re
+import sys
 
-LEF = "build/handoff/tse.lef"
+LEF = sys.argv[1] if len(sys.argv) > 1 else "build/handoff/tse.lef"
 
 # a 1 um square of M4 obstruction at the middle of the notch, which takes the
 # northeast 40% of the width and 45% of the height

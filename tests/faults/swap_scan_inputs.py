@@ -1,12 +1,14 @@
 import re
+import sys
 
-NETLIST = "build/flow/9_eco.v"
+FLOW = sys.argv[1] if len(sys.argv) > 1 else "build/flow"
+NETLIST = f"{FLOW}/9_eco.v"
 CHAIN = "3"
 POSITIONS = ("1000", "1800")
 
 # two flops of one chain, taken from the chain list
 names = {}
-with open("build/flow/scan_chains.tsv") as table:
+with open(f"{FLOW}/scan_chains.tsv") as table:
     next(table)
     for line in table:
         chain, clock, position, name = line.rstrip("\n").split("\t")

@@ -1,4 +1,5 @@
-read_db build/flow/9_eco.odb
+set flow [expr {[info exists ::env(FAULT_FLOW_DIR)] ? $::env(FAULT_FLOW_DIR) : "build/flow"}]
+read_db $flow/9_eco.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -19,5 +20,5 @@ foreach inst [$block getInsts] {
   }
 }
 
-write_db build/flow/9_eco.odb
+write_db $flow/9_eco.odb
 puts "fault: $swapped cells swapped to SLVT"
