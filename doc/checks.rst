@@ -374,7 +374,14 @@ Checks of the 1,200 MHz grade
 -----------------------------
 
 The grade adds ``check-clock-slew``, ``check-port-registers`` and
-``check-abstract-pins``, which ``scripts/grade_checks.mk`` defines. The
+``check-abstract-pins``, which ``scripts/grade_checks.mk`` defines.
+``make own-checks-1200`` runs all nine on the grade's folder, and each is
+also a target of its own with the prefix ``grade-``. The grade's
+configuration plants the ten faults of the block in the grade's copy and
+build, with 12,000 cells swapped to SLVT in place of 10,000 since the grade
+has fewer SLVT cells, and adds ``weak_clock_buffer``,
+``port_register_late`` and ``abstract_pins`` for its own checks. All 13
+were caught (runs/015). The
 constraints set no transition limit on the clock path, so the slew check
 holds the tree to 60 ps itself. The port register check repeats the spread
 that the clock tree stage judges, on the final database with the extracted

@@ -431,12 +431,20 @@ if {$corner eq "TT"} {
       set net [[$driver findITerm A] getNet]
     }
     set scan_in [lmap bterm [$net getBTerms] {$bterm getName}]
+    # a chain may end on a register whose output also drives a functional port
     set pending [list [[$last findITerm QN] getNet]]
     set scan_out {}
+    set shared {}
     for {set step 0} {$step < 8 && [llength $pending] > 0 && [llength $scan_out] == 0} {incr step} {
       set next {}
       foreach net $pending {
-        lappend scan_out {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        foreach bterm [$net getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            lappend scan_out [$bterm getName]
+          } else {
+            lappend shared [$bterm getName]
+          }
+        }
         foreach iterm [$net getITerms] {
           set load [$iterm getInst]
           if {![$iterm isOutputSignal] && [regexp $buffer_masters [[$load getMaster] getName]]} {
@@ -449,15 +457,17 @@ if {$corner eq "TT"} {
     if {[llength $scan_in] != 1 || [llength $scan_out] != 1} {
       broken "chain $chain: ports '$scan_in' in and '$scan_out' out"
     }
-    tell chain [format "%s %s %d flops, %s to %s" $chain [dict get $chain_clocks $chain] [llength $names] [lindex $scan_in 0] [lindex $scan_out 0]]
+    set also [expr {[llength $shared] > 0 ? ", its last flop also driving [join $shared {, }]" : ""}]
+    tell chain [format "%s %s %d flops, %s to %s%s" $chain [dict get $chain_clocks $chain] [llength $names] [lindex $scan_in 0] [lindex $scan_out 0] $also]
   }
 
   # workload power from the sign-off record
   set record [open runs/signoff.csv]
+  set record_name [setting INTEGRATION_RECORD_NAME tse]
   set power ""
   foreach line [split [read $record] \n] {
-    lassign [split $line ,] - figure value
-    if {$figure eq "power_mw"} {
+    lassign [split $line ,] name figure value
+    if {$name eq $record_name && $figure eq "power_mw"} {
       set power $value
     }
   }

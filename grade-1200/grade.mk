@@ -50,7 +50,9 @@ GRADE_LAYOUT_VARS = FLOW_DIR=$(GRADE_FLOW_DIR) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) 
   LAYOUT_SDC=$(GRADE_SRC)/constraints/func.sdc LAYOUT_SHIFT_SDC=$(GRADE_SRC)/constraints/shift.sdc \
   LAYOUT_CONSTRAINT_DIR=$(GRADE_SRC)/constraints LAYOUT_GRADE=$(GRADE_SETTINGS) LAYOUT_GRADE_FILES="$(GRADE_SETTING_FILES)" \
   SDC_FILES="$(wildcard $(GRADE_SRC)/constraints/*.sdc $(GRADE_SRC)/constraints/*/*.sdc)" \
-  LAYOUT_PICTURE=doc/layout-1200.png UNITS_PICTURE=doc/units-1200.png
+  LAYOUT_PICTURE=doc/layout-1200.png UNITS_PICTURE=doc/units-1200.png BENCH_DESIGN=$(GRADE_SRC)/design.json \
+  BENCH_PERIOD_NS=$(GRADE_PERIOD_NS) CI_DIR=$(GRADE_DIR)/ci INTEGRATION_BENCH_LOG=$(GRADE_DIR)/ci/bench/test=latency.log \
+  INTEGRATION_RECORD_NAME=$(GRADE)
 
 GRADE_LAYOUT_TARGETS := floorplan pdn scan slots global-place place cts route eco gds handoff layout-check layout-picture \
   units-picture hold-report integration-report
@@ -67,7 +69,7 @@ GRADE_OWN_CHECKS := $(filter-out $(GRADE_EXTRA_CHECKS),$(OWN_CHECKS)) $(GRADE_EX
 GRADE_CHECK_VARS = $(GRADE_LAYOUT_VARS) CHECK_DIR=$(GRADE_DIR)/checks CHECK_RTL="$(GRADE_RTL_FILES)" \
   CHECK_FILE_LIST=$(GRADE_FILE_LIST) CHECK_STAGES=$(GRADE_SYNTH_DIR)/stages REFERENCE_LEF=$(ECO12_HANDOFF_DIR)/tse.lef
 
-.PHONY: own-checks-1200 signoff-1200 release-1200 signoff-record-1200 grade-signoff-early
+.PHONY: own-checks-1200 signoff-1200 release-1200 signoff-record-1200 grade-signoff-early grade-power-parts
 
 own-checks-1200: $(GRADE_FILE_LIST) $(ECO12_HANDOFF_DIR)/tse.lef
 	$(MAKE) --no-print-directory own-checks $(GRADE_CHECK_VARS) OWN_CHECKS="$(GRADE_OWN_CHECKS)"
@@ -92,3 +94,12 @@ release-1200: grade-eco grade-gds grade-handoff grade-synth
 
 signoff-record-1200: grade-eco grade-gds grade-handoff grade-synth
 	$(GRADE_SIGNOFF) --record --out build/signoff/tse-1200
+
+# the sign-off's workload power at TT summed by part
+GRADE_POWER_INSTANCES ?= build/signoff/tse-1200/power/instances.tsv
+
+grade-power-parts:
+	@test -s $(GRADE_POWER_INSTANCES) || { echo "FAIL: no power report $(GRADE_POWER_INSTANCES), run the sign-off first"; exit 1; }
+	@mkdir -p $(GRADE_FLOW_DIR)/reports
+	python3 scripts/power_parts.py $(GRADE_POWER_INSTANCES) > $(GRADE_FLOW_DIR)/reports/power_parts.tsv
+	@column -t -s "$$(printf '\t')" $(GRADE_FLOW_DIR)/reports/power_parts.tsv

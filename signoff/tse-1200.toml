@@ -71,7 +71,7 @@ needs = ["build/tse-1200/flow/6_detail_place.odb", "build/tse-1200/flow/8_route.
 
 [[fault]]
 name = "slvt_over_share"
-build = "FAULT_FLOW_DIR=build/tse-1200/flow make -f tests/faults/faults.mk fault-swap_to_slvt"
+build = "FAULT_FLOW_DIR=build/tse-1200/flow FAULT_SLVT_COUNT=12000 make -f tests/faults/faults.mk fault-swap_to_slvt"
 command = "make grade-check-slvt-util"
 says = "over 25%"
 needs = ["build/tse-1200/flow/9_eco.odb"]

@@ -3,10 +3,12 @@ read_db $flow/9_eco.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# 10,000 LVT cells to their SLVT twins, about 28% SLVT in all
+# 10,000 LVT cells to their SLVT twins, about 28% SLVT in all on the 889 ps
+# block; a layout with fewer SLVT cells takes more
+set count [expr {[info exists ::env(FAULT_SLVT_COUNT)] ? $::env(FAULT_SLVT_COUNT) : 10000}]
 set swapped 0
 foreach inst [$block getInsts] {
-  if {$swapped == 10000} {
+  if {$swapped == $count} {
     break
   }
   set master [$inst getMaster]
