@@ -24,3 +24,28 @@ tse,setup_slack_ns,0.037521
 tse,synth_cells,54145
 tse,timed_endpoints,64662
 tse,wire_length_um,473907
+tse-1200,bench_cu16_cycles,1049
+tse-1200,bench_cu16_latency,2034
+tse-1200,bench_cu32_cycles,8217
+tse-1200,bench_cu32_latency,12089
+tse-1200,bench_cu8_cycles,609
+tse-1200,bench_cu8_latency,740
+tse-1200,bench_lanes,12
+tse-1200,bench_mixed_cycles,3273.15
+tse-1200,cell_area_um2,10851.4
+tse-1200,core_area_um2,35925.4
+tse-1200,cu16_lane_cycles,12588
+tse-1200,cu16_latency_lane_cycles,23928
+tse-1200,cu32_lane_cycles,98604
+tse-1200,cu32_latency_lane_cycles,144588
+tse-1200,die_area_um2,35925.4
+tse-1200,excepted_endpoints,312
+tse-1200,exceptions,10
+tse-1200,hold_slack_ns,0.009864
+tse-1200,max_delays_ns,0.833
+tse-1200,period_ns,0.833
+tse-1200,power_mw,74.5048
+tse-1200,setup_slack_ns,0.020522
+tse-1200,synth_cells,54706
+tse-1200,timed_endpoints,64658
+tse-1200,wire_length_um,481179
