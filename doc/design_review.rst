@@ -232,8 +232,8 @@ run yet on the design as it stands.
      - minor
      - the skew is held under the scan hops' hold margin, or those hops get
        hold buffers; shift hold at FF is timed again with the skew in place
-     - Open: shift and functional hold at FF of the grade's layout with the
-       skew
+     - runs/015: the grade closed without useful skew, and its hold at FF
+       is +9.9 ps in both modes
    * - 25
      - The grade's first layout passed its sign-off timing at +34.2 ps of
        setup at SS and +5.4 ps of hold at FF, but not as the plan predicted.
@@ -246,6 +246,8 @@ run yet on the design as it stands.
        (+38.8 ps). That layout was built before the budgets were derived, at
        12.02% SLVT, so it was not closed by the plan.
      - minor
-     - the classes and budgets are derived again from the grade's own routed
-       result, with the kernel group and the intake squares as classes
-     - the grade's first sign-off timing run
+     - the grade's own routed block is timed by class at 833 ps, the kernel
+       group and the intake squares among them (the grade's note, section
+       Closure by class of path)
+     - the grade's first sign-off timing run (runs/014), and runs/015 for the
+       final layout

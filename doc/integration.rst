@@ -115,6 +115,74 @@ size, pins and OVERLAP rectangles, the constraints, the overlap LEF and the
 slot report are unchanged, and the placement of the top need not change.
 The top's own masks change only on M2 to M7 and V1 to V6 over the block.
 
+The 1,200 MHz grade
+===================
+
+The 1,200 MHz grade (``doc/grade-1200.rst``) is a layout of its own of
+release 1.2's function at 833 ps. ``make grade-handoff`` writes its views to
+``build/tse-1200/handoff/`` under the same names as the block's. The die,
+the notch, the signal pins with their layers, places and order, and the M9
+supply pins are those of the 889 ps block: the own check
+``check-abstract-pins`` compares the grade's abstract with release 1.2's and
+finds them equal in size, signal pins and supply pins. The grade can take
+the 889 ps block's place and orientation at the top without a change of
+floorplan or power grid.
+
+Everything inside the outline is new, so a top that holds the 889 ps block
+must take every view of the grade: netlist, DEF or database, GDS, the three
+timing views and parasitics, the abstract for its obstructions, the slot
+report and the constraints. The constraints copy in the hand-off folder
+gives ``clk`` at 833 ps and the port budgets at the grade's values, and the
+top's own SDC must clock ``clk`` at 833 ps with those budgets at the ports.
+The timing views were written one corner a session from an SDC without the
+driving cell, as the block's are.
+
+.. list-table:: Figures of the grade (runs/015) beside release 1.2 (runs/012)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - 1,200 MHz grade
+   * - ``clk`` period
+     - 889 ps
+     - 833 ps
+   * - Port budgets, ``res_*`` and ``dec_*``
+     - 355 and 445 ps
+     - 334 and 417 ps
+   * - Setup at SS, ``func``
+     - +37.5 ps
+     - +20.5 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +6.4 ps
+     - +9.9 ps
+   * - Mean clock arrival at the ``clk`` port registers at SS
+       (``check-port-registers``)
+     - 262.7 ps
+     - 275.7 ps
+   * - Cells, taps and fill aside
+     - 59,693
+     - 59,462
+   * - Power at TT on the workload, one block
+     - 72.50 mW
+     - 74.5 mW
+   * - Power for sixteen blocks
+     - 1,160 mW
+     - 1,192 mW
+   * - Leakage at TT and at SS, one block
+     - 1.16 and 2.14 mW (release 1.0's block)
+     - 1.15 and 2.07 mW
+   * - Static drop on VDD
+     - 0.65%
+     - 0.67% (4.67 mV)
+
+The clock arrives about 13 ps later at the grade's port registers than at
+release 1.2's, because the grade's trunk has more stages, so a top that
+balanced its tree to release 1.2 must balance it again to the grade's timing
+views. Hold at FF inside the grade is +9.9 ps, which covers the 4 to 6 ps
+by which flat timing at a top was seen to read a block's hold worse, so the
+grade's timing views suffice for hold. The power figures count each macro
+with its view's 3.16 mW and the specification's 3.5 mW, as for the block.
+
 Views
 =====
 

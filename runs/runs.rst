@@ -145,3 +145,39 @@ means the stage did not reach that figure. Each row names its record.
      - -
      - -
      - 59,693 cells, 10,828 um2 (release 1.2)
+   * - 014 the grade's first layout
+     - 09a76eb
+     - routed, sign-off timing
+     - +34.2 (sign-off)
+     - 0
+     - +5.4 at FF
+     - 0
+     - 0 router
+     - 59,348 cells
+   * - 014 the grade with 9 ps of ECO hold margin
+     - 09a76eb, with the margin in its settings
+     - whole sign-off but faults
+     - +34.2 (sign-off)
+     - 0
+     - +5.8 at FF
+     - 0
+     - 0 router; deck passes
+     - 59,455 cells; clock slew 73.6 ps at SS (own check fails)
+   * - 014 trials of the clock trunk, 1 to 3
+     - 2a8e5e3, with each trial's settings
+     - routed ECO stage
+     - +15.4, +9.9, +13.6 (flow)
+     - 0
+     - +9.1 at FF (flow, trial 3)
+     - 0
+     - 0 router
+     - clock slew 70.9, 64.1, 51.3 ps at SS
+   * - 014 trial 4, the grade's settings
+     - 76765a2
+     - routed, sign-off timing
+     - +20.5 (sign-off)
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0 router
+     - 59,462 cells, 10,851 um2
