@@ -84,15 +84,17 @@ grade-signoff-early: grade-place
 # the sign-off of the grade, and its release bars, then the own checks
 GRADE_SIGNOFF := signoff run signoff/tse-1200.toml -j 4
 
-signoff-1200: grade-eco grade-gds grade-handoff grade-synth
+# release 1.2's abstract is built first, since the fault of the abstract's
+# pins compares with it
+signoff-1200: grade-eco grade-gds grade-handoff grade-synth $(ECO12_HANDOFF_DIR)/tse.lef
 	$(GRADE_SIGNOFF) --out build/signoff/tse-1200
 	$(MAKE) own-checks-1200
 
-release-1200: grade-eco grade-gds grade-handoff grade-synth
+release-1200: grade-eco grade-gds grade-handoff grade-synth $(ECO12_HANDOFF_DIR)/tse.lef
 	$(GRADE_SIGNOFF) --release --out build/signoff/release-1200
 	$(MAKE) own-checks-1200
 
-signoff-record-1200: grade-eco grade-gds grade-handoff grade-synth
+signoff-record-1200: grade-eco grade-gds grade-handoff grade-synth $(ECO12_HANDOFF_DIR)/tse.lef
 	$(GRADE_SIGNOFF) --record --out build/signoff/tse-1200
 
 # the sign-off's workload power at TT summed by part
