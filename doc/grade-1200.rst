@@ -13,10 +13,9 @@ grade-eco``). ``make signoff-1200`` and ``make release-1200`` build it in
 the own checks.
 
 The grade meets 833 ps: the sign-off of its routed block reads +20.5 ps of
-setup at SS and +9.9 ps of hold at FF in both modes, with every own check
-passing on the final database (runs/015). The record of its sign-off and the
-verdicts of ``make signoff-1200`` and ``make release-1200`` are in
-runs/015.
+setup at SS and +9.9 ps of hold at FF in both modes. From a clean clone,
+``make release-1200`` ended SIGNOFF PASS with the release bars, all 13
+faults caught and every own check passing on the final database (runs/015).
 
 What differs from the 889 ps block
 ==================================

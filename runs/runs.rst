@@ -181,3 +181,21 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router
      - 59,462 cells, 10,851 um2
+   * - 015 the grade's release run from a clean clone
+     - a7f4a99
+     - whole sign-off, release bars, own checks
+     - +20.5 (sign-off)
+     - 0
+     - +9.9 at FF
+     - 0
+     - 0 router; deck passes
+     - 59,462 cells, 10,851 um2
+   * - 015 releases 1.0 and 1.2 rebuilt from a clean clone
+     - 6556f12
+     - whole sign-off of each, own checks
+     - +37.5 (sign-off)
+     - 0
+     - +5.6 and +6.4 at FF
+     - 0
+     - 0 router; deck passes
+     - the DEFs of runs/008 and runs/012
