@@ -152,7 +152,8 @@ Cells, power and drop
      - 0.65% and 0.54%
      - 0.67% (4.67 mV) and 0.57% (3.98 mV)
 
-Of the 800 hold buffers, 118 sit on macro data pins, 84 on port registers,
+Of the 800 hold buffers, 118 sit on macro data pins, 7 on macro controls,
+84 on port registers,
 81 on mixed port ends, 152 on scan hops and 358 between registers. The
 flow's hold margin of 11 ps at the routed ECO added 362 of them.
 
