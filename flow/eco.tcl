@@ -15,6 +15,15 @@ proc extracted_timing {} {
   extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules]
   write_spef [file join $::flow_dir 9_eco.spef]
   read_spef [file join $::flow_dir 9_eco.spef]
+  port_budgets_on_extracted
+}
+
+# the port budgets' reference pin is chosen when the SDC is read, so it is read
+# again once the extracted wires are in
+proc port_budgets_on_extracted {} {
+  if {$::port_reference_after_parasitics} {
+    read_modes
+  }
 }
 
 proc worst_of_scenes {} {
@@ -44,6 +53,7 @@ proc snapshot {} {
 }
 
 read_spef [file join $flow_dir 8_route.spef]
+port_budgets_on_extracted
 lassign [worst_of_scenes] setup_slack hold_slack
 puts [format "timing: after routing, worst setup %.1f ps, worst hold %.1f ps over both corners and modes" $setup_slack $hold_slack]
 set electrical [electrical_violations]

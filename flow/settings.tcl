@@ -167,6 +167,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # the ECO keeps the hold margin on the extracted wires, plus the picosecond
 # that sign-off was seen to read worse than this extraction
 set eco_hold_margin 7
+# off: the port budgets keep the reference pin chosen on the routed estimate
+set port_reference_after_parasitics 0
 
 # the global router keeps back less of each layer than the placer's estimate,
 # and nothing of M6, whose straps already take their tracks out of its capacity
