@@ -19,6 +19,7 @@ include grade-1200/grade.mk
 include grade-1200/budgets.mk
 include scripts/grade_checks.mk
 include release-2.0/release.mk
+include scripts/power.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
 
