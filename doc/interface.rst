@@ -7,6 +7,11 @@ configuration ring on its own clock, two clocks with their resets, and scan.
 Every output is driven from a register. The function behind the ports is given
 in the Orinoco-TSE transform search engine specification.
 
+Release 2.0 behaves at every port, in every cycle, as release 1.2 does. Its
+clock gates stop pipeline and accumulator registers inside the block while
+they hold no item (specification, section Power of release 2.0), which no
+port shows, and every gate passes the clock while ``scan_en`` is high.
+
 Ports
 =====
 

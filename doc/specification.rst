@@ -992,3 +992,147 @@ hops get hold buffers. SLVT cells stay under
 25% (11.75% in release 1.2). A pipeline stage is an RTL change and is
 allowed only with a reason from the grade's own placed or routed timing
 report.
+
+Power of release 2.0
+====================
+
+Release 2.0 has the function, outline, pins and budgets of release 1.2 at
+889 ps, and takes at most 16.3 mW outside the macros at TT on the bench's
+workload run, 15% below release 1.2. The figures below are the sign-off's
+power report of release 1.2's routed block (72.50 mW in all, 53.26 mW of it
+in the macros) summed by ``make power-units-1.2``. An estimated saving is
+the power of the registers or cells that a measure stops, times the share
+of cycles in which they stay stopped on the workload.
+
+.. list-table:: Power outside the macros in release 1.2
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - Clock tree of ``clk``, trunk and branches (273 cells)
+     - 1.88 mW
+   * - Leaf buffers of ungated registers (105 cells, 4,151 registers)
+     - 2.10 mW
+   * - Clock gates and the tree below them (1,420 cells, 11,490 registers)
+     - 0.83 mW
+   * - Macro clock buffers and ``ring_clk`` tree
+     - 0.20 mW
+   * - Registers, 4,231 on the free clock
+     - 6.19 mW
+   * - Registers, 11,532 behind a clock gate
+     - 2.20 mW
+   * - Logic between registers
+     - 5.83 mW
+   * - Hold buffers, scan enable tree, port buffers and spares
+     - 0.02 mW
+   * - Total
+     - 19.24 mW
+
+A register on the free clock draws about 1.4 uW at its clock pin and 0.5 uW
+in its share of the leaf buffers, whether or not its data change. Of the
+6.19 mW of free registers, 4.27 mW are in twenty groups, and most of those
+load a new value in fewer than 4% of the cycles. The gated registers and
+the macros' own enables are already quiet: the transposer banks, the
+secondary transform's words and the cost unit's tables open in under 0.2%
+of the cycles. The column lanes' gates open in 76% of the cycles, so their
+registers stay as they are.
+
+Measures
+--------
+
+Each measure puts a group of registers behind a ``tse_clock_gate`` whose
+enable is asserted exactly in the cycles in which the group must load. A
+register that held its value with a feedback multiplexer keeps its value
+in every cycle. A pipeline register that loaded in every cycle now holds
+while no item is in its stage, which no reader sees, since each stage is
+read only behind its own valid flag. The test enable of each gate is
+``scan_en``, so every register shifts in ``shift``.
+
+.. list-table:: Clock gates of release 2.0
+   :header-rows: 1
+
+   * - Registers
+     - Gate and enable
+     - Load in release 1.2
+     - Estimated saving
+   * - Row lane accumulators (1,056), one gate for each of the four
+       slots of a lane
+     - ``u_row.lane[*].u_lane.slot_sum[*].u_gate``, the lane's valid
+       product for that slot
+     - 1.48 mW, 12% of the cycles
+     - 1.3 mW, and the 1,056 feedback multiplexers
+   * - Row lane results (192)
+     - ``u_row.lane[*].u_lane.u_result_gate``, the lane's finished sum
+     - 0.26 mW, 2.7% of the cycles
+     - 0.25 mW
+   * - Row lane product, slot, clear and shift (276)
+     - ``u_row.lane[*].u_lane.u_product_gate``, the lane group's valid
+     - 0.47 mW, 47% of the cycles
+     - 0.2 mW, and less toggling in the accumulator adders
+   * - Row group operands: residual, slot, kernel word, clear, done and
+       shift of each group of four lanes (about 170)
+     - ``u_row.group[*].u_operand_gate``, the item's valid two stages
+       after the read
+     - 0.33 mW, 47% of the cycles
+     - 0.15 mW, and the lanes' multipliers see no new operand while idle
+   * - Cost unit beat stages, quantizer step, the four quantize and cost
+       lanes and the beat sums (about 1,100)
+     - ``u_cost.u_beat_gate``, a beat entering or in any stage before the
+       sums
+     - 1.6 mW, 14% of the cycles carry a beat
+     - 1.1 mW
+   * - Cost unit position sums (102)
+     - ``u_cost.u_sum_gate``, a beat at the last stage, or reset
+     - 0.13 mW, 14% of the cycles
+     - 0.1 mW
+   * - Cost unit score stages: candidate sums, distortion, rate cost and
+       cost (192)
+     - ``u_cost.u_score_gate``, a candidate in any of the three stages
+     - 0.27 mW, under 1% of the cycles
+     - 0.27 mW
+   * - Intake quadrant energies (116)
+     - ``u_intake.u_energy_gate``, a squared beat
+     - 0.16 mW, 3.1% of the cycles
+     - 0.15 mW
+   * - Clock trunk
+     - the grade's tree options: BUFx12f on the trunk, at most 60 um of
+       wire between tree cells
+     - 1.88 mW in trunk and branches
+     - 0.3 to 0.6 mW, from the grade (4.31 mW at 833 ps where release 1.2
+       took 5.01 mW at 889 ps)
+
+The gates move about 2,900 registers off the free clock. Their leaf buffers
+go with them, so the estimate for the tree is the leaves' share of 2.10 mW,
+about 1.4 mW, less the tree that each new gate needs below it. In all, the
+measures are estimated at 3.5 to 4.5 mW, against the 2.9 mW that the goal
+asks.
+
+Measures weighed and left out:
+
+* The macros' clocks. The macros' view charges its clock-pin energy on every
+  edge, 25.3 mW for the eight, and their enables are high in 1.3 to 10.5%
+  of the cycles. A gate on each macro clock would remove most of that figure
+  in the view, but none of it counts against the goal, and the macro clock
+  is built with its own lead of 55 ps on the register tree, against which
+  the macro data paths carry the largest class of hold buffers.
+* The column unit. Its lane, operand and kernel gates open in 75 to 76% of
+  the cycles. Its multipliers draw 1.83 mW of logic on operands that change
+  only with the operand gate, so isolating them gains nothing more.
+* The decision port register (``u_dec.dec_data``, 64 registers, 0.09 mW). It
+  stays on the free clock next to ``dec_valid``, so that the port registers
+  keep one leaf level.
+* The hold buffers. The 649 buffers of release 1.2 draw 0.01 mW.
+
+Costs
+-----
+
+Each gate adds one ICG cell, whose enable has the gate's insertion delay
+less to arrive. The enables are each one or two levels of logic after a
+register, except the cost unit's beat enable, which is the OR of the
+intake select and eight valid flags. A gated branch needs a tree of its own
+under the gate, and gated branches add scan hops between them, which take
+hold buffers at FF. The feedback multiplexers that the gates replace are
+removed, so synthesis gives about 1,800 fewer cells. The four-state check
+sees every new gate's enable defined from reset, and the equivalence checks
+compare the release's netlist with its own RTL. The bench of release 1.2
+judges the ports unchanged.
