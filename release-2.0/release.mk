@@ -16,8 +16,11 @@ R20_HANDOFF_DIR := $(R20_DIR)/handoff
 
 .PHONY: release-2.0-source release-2.0-synth release-2.0-bench
 
+# the block's own constraints by name, since a layout target's SDC_FILES
+# names the copy's, and a stamp that differs between makes rebuilds the copy
 $(R20_DIR)/source.sha: $(R20_PATCHES) $(R20_CONSTRAINTS) release-2.0/release.mk grade-1200/design.py eco/relocate.py \
-    $(RTL_FILES) $(FILE_LIST) design.json $(LAYOUT_CONSTRAINTS) $(wildcard tb/*.sv model/*.py tests/cases/*) FORCE
+    $(RTL_FILES) $(FILE_LIST) design.json $(wildcard constraints/*.sdc constraints/*/*.sdc) \
+    $(wildcard tb/*.sv model/*.py tests/cases/*) FORCE
 	$(call refresh_stamp,echo $(R20_PERIOD_NS))
 
 $(R20_FILE_LIST): $(R20_DIR)/source.sha
