@@ -89,8 +89,8 @@ signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
 # what CI runs, the benches of releases 1.1 and 1.2 on their patched copies,
-# then the grade's bench, placement and early sign-off; the sign-off's own
-# checks take eight cores there, since CI runs alone
+# then the bench, placement and early sign-off of the grade and of release
+# 2.0; the sign-off's own checks take eight cores there, since CI runs alone
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
@@ -105,6 +105,10 @@ ci:
 	signoff run signoff/tse-1200.toml -j 8 --only lock,design,bench --out build/signoff-ci-1200
 	$(MAKE) grade-signoff-early
 	$(MAKE) grade-layout-check
+	$(MAKE) release-2.0-source
+	signoff run signoff/tse-2.0.toml -j 8 --only lock,design,bench --out build/signoff-ci-2.0
+	$(MAKE) release-2.0-signoff-early
+	$(MAKE) release-2.0-layout-check
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff
