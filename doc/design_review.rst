@@ -7,7 +7,10 @@ the plan, and the plan was fixed where a case failed. A second set of cases,
 worked later against the plan as fixed, added rows 15 to 19. Rows 20 to 25
 come from a review of the budgets of the 1,200 MHz grade, in which the worst
 path of each class was timed again from the routed block of release 1.2 at
-889 and 833 ps. Every row below gives the failing case, its
+889 and 833 ps. Rows 26 to 32 come from a review of the power plan of
+release 2.0, whose largest measures were worked through against the power
+report and the routed blocks of releases 1.2 and 2.0. Every row below gives
+the failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
 "Open" in the last column means that the covering test or run has not been
 run yet on the design as it stands.
@@ -251,3 +254,92 @@ run yet on the design as it stands.
        Closure by class of path)
      - the grade's first sign-off timing run (runs/014), and runs/015 for the
        final layout
+   * - 26
+     - Each row lane slot gate opens exactly when release 1.2's accumulator
+       loaded (12.3, 12.3, 11.2 and 11.2% of the cycles, 47.1% in sum, the
+       valid share). On release 1.2's routed block at SS the slot decode
+       reaches the accumulator D pins with 355.0 ps to spare, so an ICG
+       enable clocked up to 95 ps early keeps ample slack. Release 2.0's first
+       layout has 488.4 ps on the slot gates' enables at SS and at least
+       94.9 ps of gating hold at FF.
+     - none
+     - none needed
+     - the bench on release 2.0's RTL; the sign-off's ``slack`` check of
+       release 2.0 (runs/017)
+   * - 27
+     - The accumulators' saving is 1.05 mW at the registers, not 1.3 mW.
+       Their clock pins fell from 1.44 to 0.18 mW, but without the feedback
+       multiplexers the D pins follow the adders and toggle in 21.3% of the
+       cycles, not 3.5%, so the flops' own power rose from 0.04 to 0.20 mW.
+       The accumulator logic fell from 0.64 to 0.40 mW.
+     - minor
+     - the estimate in the specification's power section counts the D pins
+     - ``make power-units-1.2`` and ``make power-units-2.0`` (runs/016)
+   * - 28
+     - One beat was traced through the cost unit's beat gate. ``coef`` and
+       ``beat[0]`` load at stage 0, the lanes give the error at stage 7 and
+       ``beat_error`` loads at stage 8, and the enable covers all nine edges
+       through ``beat_valid[0..7]``. ``quant_meta`` is read in the same cycle
+       as before, and a metadata change while no beat moves reaches only a
+       stale stage. Every reader after the sums takes a term with
+       ``beat_valid[8]``. The gate opens in 47.7% of the cycles, not 14%,
+       because each beat holds the enable for nine cycles, and it saves
+       0.92 mW, not 1.1 mW. Its enable has 338.7 ps at SS and its gating
+       hold 144.4 ps at FF.
+     - minor
+     - the specification's estimate is corrected; a gate for each stage,
+       for about 0.5 mW more, is listed among the measures left out
+     - the bench's workload, resets and back-pressure runs on release 2.0's
+       RTL; ``make power-units-2.0`` (runs/016)
+   * - 29
+     - The score and sum gates are exact: the sums added zero without a beat
+       at stage 8, and the score stages read the metadata in the same
+       cycles. The row lane product gate's comment was not literally true,
+       since ``sum_slot`` and ``sum_shift`` stay on the free clock and copy
+       ``product_slot`` and ``product_shift`` in every cycle. They are read
+       only under ``sum_done``, which follows a valid product. The product
+       gate holds 264 registers and saves 0.09 mW, since it opens in 47.1%
+       of the cycles and needs 0.19 mW of tree.
+     - minor
+     - the comment and the count are corrected; a gate on ``sum_slot`` and
+       ``sum_shift`` is listed among the measures left out
+     - the bench on release 2.0's RTL
+   * - 30
+     - The tree's saving has two parts. Trunk and branches fell from 1.88 to
+       1.37 mW while driving more sinks (288 to 371), which is the trunk
+       option. The ungated leaves fell from 2.10 to 0.66 mW, and the trees
+       under the gates rose from 0.83 to 1.67 mW, a net 0.61 mW. The tree
+       grew from 8 to 12 levels, and the clock reaches the registers about
+       60 ps later at SS.
+     - minor
+     - the specification states the trees under the new gates and the
+       deeper tree; the integration notes give the new latency
+     - ``make power-units-2.0`` (runs/016); ``check-port-registers`` and
+       ``check-clock-slew`` on release 2.0 (runs/017)
+   * - 31
+     - The first layout of release 2.0 takes 15.04 mW outside the macros,
+       4.19 mW below release 1.2, inside the estimate of 3.5 to 4.5 mW:
+       registers -2.89 mW, tree buffers -1.19 mW, clock gates +0.09 mW,
+       logic -0.21 mW. 3,108 registers left the free clock, not about 2,900,
+       and the row group operands are 183, not about 170. Synthesis gives
+       52,511 cells, 1,817 fewer, with 79 new clock gates.
+     - minor
+     - the specification's counts are corrected
+     - the sign-off's ``power`` check and ``make power-units-2.0``
+       (runs/016)
+   * - 32
+     - Every clock gate's SE pin reaches ``scan_en``. Of the 61 scan hops
+       with hold buffers, 16 (19 buffers) cross new gated branches, the worst
+       at 11.9 ps after repair, and the hold buffers rise from 649 to 714.
+       With a reset of the minimum four edges, the 72 row lane gates'
+       enables stay unknown for one to three more edges, because the item's
+       reset reaches ``group_valid``, ``product_valid`` and ``sum_done`` only
+       through registers without a reset. The registers behind them hold
+       nothing defined then, and are read only behind valid flags.
+     - minor
+     - none in the RTL; the specification says so, since the four-state
+       check judges the decision and watches no enable. A watcher on every
+       gate's enable, run once on release 2.0's RTL with the four-state
+       bench, saw every enable defined by the third edge after the reset
+     - ``check-xprop`` and ``check-scan-shift`` on release 2.0 (runs/017);
+       ``make release-2.0-hold-report``

@@ -1060,27 +1060,30 @@ read only behind its own valid flag. The test enable of each gate is
      - ``u_row.lane[*].u_lane.slot_sum[*].u_gate``, the lane's valid
        product for that slot
      - 1.48 mW, 12% of the cycles
-     - 1.3 mW, and the 1,056 feedback multiplexers
+     - 1.0 mW, since without the feedback multiplexers the D pins follow
+       the adders, and 0.2 mW of the multiplexers' logic
    * - Row lane results (192)
      - ``u_row.lane[*].u_lane.u_result_gate``, the lane's finished sum
      - 0.26 mW, 2.7% of the cycles
      - 0.25 mW
-   * - Row lane product, slot, clear and shift (276)
+   * - Row lane product, slot, clear and shift (264)
      - ``u_row.lane[*].u_lane.u_product_gate``, the lane group's valid
-     - 0.47 mW, 47% of the cycles
-     - 0.2 mW, and less toggling in the accumulator adders
+     - 0.43 mW, 47% of the cycles
+     - 0.1 mW, since the gate opens in nearly half of the cycles and needs
+       a tree of its own, and less toggling in the accumulator adders
    * - Row group operands: residual, slot, kernel word, clear, done and
-       shift of each group of four lanes (about 170)
+       shift of each group of four lanes (183)
      - ``u_row.group[*].u_operand_gate``, the item's valid two stages
        after the read
      - 0.33 mW, 47% of the cycles
      - 0.15 mW, and the lanes' multipliers see no new operand while idle
    * - Cost unit beat stages, quantizer step, the four quantize and cost
-       lanes and the beat sums (about 1,100)
+       lanes and the beat sums (1,003)
      - ``u_cost.u_beat_gate``, a beat entering or in any stage before the
        sums
-     - 1.6 mW, 14% of the cycles carry a beat
-     - 1.1 mW
+     - 1.42 mW, and 0.52 mW of leaf buffers. A beat enters in 14% of the
+       cycles and holds the enable for nine, so the gate opens in 48%
+     - 0.9 mW
    * - Cost unit position sums (102)
      - ``u_cost.u_sum_gate``, a beat at the last stage, or reset
      - 0.13 mW, 14% of the cycles
@@ -1101,11 +1104,13 @@ read only behind its own valid flag. The test enable of each gate is
      - 0.3 to 0.6 mW, from the grade (4.31 mW at 833 ps where release 1.2
        took 5.01 mW at 889 ps)
 
-The gates move about 2,900 registers off the free clock. Their leaf buffers
-go with them, so the estimate for the tree is the leaves' share of 2.10 mW,
-about 1.4 mW, less the tree that each new gate needs below it. In all, the
-measures are estimated at 3.5 to 4.5 mW, against the 2.9 mW that the goal
-asks.
+The gates move 3,108 registers off the free clock, which leaves 1,123 on
+it. Their leaf buffers go with them, about 1.4 mW of the 2.10 mW, less the
+tree that each new gate needs below it (0.8 mW, most of it under the beat
+gate, the slot gates and the product gates). The tree grows from 8 to 12
+levels, and the clock reaches the registers about 60 ps later at SS. In
+all, the measures are estimated at 3.5 to 4.5 mW, against the 2.9 mW that
+the goal asks.
 
 Measures weighed and left out:
 
@@ -1122,6 +1127,11 @@ Measures weighed and left out:
   stays on the free clock next to ``dec_valid``, so that the port registers
   keep one leaf level.
 * The hold buffers. The 649 buffers of release 1.2 draw 0.01 mW.
+* A gate for each beat stage of the cost unit, each on the valid flag of the
+  stage before. Each stage would then open in 14% of the cycles, not 48%,
+  for about 0.5 mW more, with nine gates and their trees in place of one.
+* A gate for the row lanes' ``sum_slot`` and ``sum_shift`` (48 registers,
+  0.09 mW), on ``product_done``.
 
 Costs
 -----
@@ -1132,7 +1142,10 @@ register, except the cost unit's beat enable, which is the OR of the
 intake select and eight valid flags. A gated branch needs a tree of its own
 under the gate, and gated branches add scan hops between them, which take
 hold buffers at FF. The feedback multiplexers that the gates replace are
-removed, so synthesis gives about 1,800 fewer cells. The four-state check
-sees every new gate's enable defined from reset, and the equivalence checks
-compare the release's netlist with its own RTL. The bench of release 1.2
-judges the ports unchanged.
+removed, so synthesis gives about 1,800 fewer cells. The enables of the row
+lane gates come from registers without a reset, so after a reset of the
+minimum four edges they are unknown for one to three more edges. The
+registers behind them hold nothing defined then either, and are read only
+behind valid flags, so the four-state check judges the decision that
+follows. The equivalence checks compare the release's netlist with its own
+RTL, and the bench of release 1.2 judges the ports unchanged.
