@@ -1,5 +1,8 @@
 set parts [file join [file dirname [info script]] func]
 
+# the clk period and port budgets of this configuration
+source [file join [file dirname [info script]] budgets.sdc]
+
 source [file join $parts clocks.sdc]
 source [file join $parts derates.sdc]
 source [file join $parts mode.sdc]

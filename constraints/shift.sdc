@@ -1,6 +1,9 @@
 set parts [file join [file dirname [info script]] shift]
 set shared [file join [file dirname [info script]] func]
 
+# the clk period, which bounds the crossings
+source [file join [file dirname [info script]] budgets.sdc]
+
 source [file join $parts clocks.sdc]
 source [file join $shared derates.sdc]
 source [file join $parts mode.sdc]

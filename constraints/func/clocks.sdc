@@ -1,4 +1,4 @@
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]

@@ -1,4 +1,0 @@
-set_input_delay {*}$outside -max 417 [get_ports dec_ready]
-set_input_delay {*}$outside -min 0 [get_ports dec_ready]
-set_output_delay {*}$outside -max 417 [get_ports {dec_valid dec_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {dec_valid dec_data[*]}]
