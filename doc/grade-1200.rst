@@ -57,12 +57,14 @@ What differs from the 889 ps block
      - 11 ps, since the sign-off read the grade's port paths up to 3.2 ps
        below the flow
 
-The constraints are those of the block, arranged alike, with the period
-and the budgets of the grade's limits (``grade-1200/constraints/`` over
-``constraints/``). The floorplan, macro placement, pin placement, power
-grid, lane slots, scan and routing scripts are the block's own, run with
-``grade-1200/settings.tcl`` over ``flow/settings.tcl``. The RTL, model and
-bench are release 1.2's: no RTL change was needed.
+The constraints are the block's own parts. Only the ``clk`` period and the
+port budgets of the grade's limits differ, and they are read from
+``grade-1200/constraints/budgets.sdc``, which takes the place of
+``constraints/budgets.sdc`` in the grade's copy. The floorplan, macro
+placement, pin placement, power grid, lane slots, scan and routing scripts
+are the block's own, run with ``grade-1200/settings.tcl`` over
+``flow/settings.tcl``. The RTL, model and bench are release 1.2's: no RTL
+change was needed.
 
 Closure by class of path
 ========================
