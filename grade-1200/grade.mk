@@ -16,8 +16,11 @@ GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
 
 .PHONY: grade-source grade-synth grade-bench
 
+# the block's own constraints by name, since a layout target's SDC_FILES
+# names the copy's, and a stamp that differs between makes rebuilds the copy
 $(GRADE_DIR)/source.sha: $(GRADE_PATCHES) $(GRADE_CONSTRAINTS) grade-1200/grade.mk grade-1200/design.py eco/relocate.py \
-    $(RTL_FILES) $(FILE_LIST) design.json $(LAYOUT_CONSTRAINTS) $(wildcard tb/*.sv model/*.py tests/cases/*) FORCE
+    $(RTL_FILES) $(FILE_LIST) design.json $(wildcard constraints/*.sdc constraints/*/*.sdc) \
+    $(wildcard tb/*.sv model/*.py tests/cases/*) FORCE
 	$(call refresh_stamp,echo $(GRADE_PERIOD_NS))
 
 $(GRADE_FILE_LIST): $(GRADE_DIR)/source.sha

@@ -1,6 +1,3 @@
-# the 1,200 MHz grade's clk period and port budgets in ps, which
-# grade-1200/grade.mk lays over constraints/budgets.sdc
-
 # clk period
 set clk_period 833
 # residual ports
