@@ -49,3 +49,29 @@ tse-1200,setup_slack_ns,0.020522
 tse-1200,synth_cells,54706
 tse-1200,timed_endpoints,64658
 tse-1200,wire_length_um,481179
+tse-2.0,bench_cu16_cycles,1049
+tse-2.0,bench_cu16_latency,2034
+tse-2.0,bench_cu32_cycles,8217
+tse-2.0,bench_cu32_latency,12089
+tse-2.0,bench_cu8_cycles,609
+tse-2.0,bench_cu8_latency,740
+tse-2.0,bench_lanes,12
+tse-2.0,bench_mixed_cycles,3273.15
+tse-2.0,cell_area_um2,10688.6
+tse-2.0,core_area_um2,35925.4
+tse-2.0,core_power_mw,14.9853
+tse-2.0,cu16_lane_cycles,12588
+tse-2.0,cu16_latency_lane_cycles,23928
+tse-2.0,cu32_lane_cycles,98604
+tse-2.0,cu32_latency_lane_cycles,144588
+tse-2.0,die_area_um2,35925.4
+tse-2.0,excepted_endpoints,312
+tse-2.0,exceptions,10
+tse-2.0,hold_slack_ns,0.006191
+tse-2.0,max_delays_ns,0.889
+tse-2.0,period_ns,0.889
+tse-2.0,power_mw,68.2448
+tse-2.0,setup_slack_ns,0.03638
+tse-2.0,synth_cells,52511
+tse-2.0,timed_endpoints,64820
+tse-2.0,wire_length_um,499842
