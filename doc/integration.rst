@@ -183,6 +183,69 @@ by which flat timing at a top was seen to read a block's hold worse, so the
 grade's timing views suffice for hold. The power figures count each macro
 with its view's 3.16 mW and the specification's 3.5 mW, as for the block.
 
+Release 2.0
+===========
+
+Release 2.0 (``doc/release-2.0.rst``) is a layout of its own of release
+1.2's function at 889 ps, with clock gates that stop idle registers inside
+the block. ``make release-2.0-handoff`` writes its views to
+``build/tse-2.0/handoff/`` under the same names as the block's. The die, the
+notch, the signal pins with their layers, places and order, and the M9
+supply pins are release 1.2's: ``check-abstract-pins`` finds the two
+abstracts equal in size, signal pins and supply pins. Its constraints are
+release 1.2's, the period and port budgets included, so a top's SDC for the
+block stays as it is.
+
+Everything inside the outline is new, so a top that holds release 1.2 takes
+every view of release 2.0: netlist, DEF or database, GDS, the three timing
+views and parasitics, the abstract for its obstructions, the slot report
+and the constraints copy. The timing views were written one corner a
+session from an SDC without the driving cell.
+
+.. list-table:: Figures of release 2.0 (runs/017) beside release 1.2 (runs/012)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - Setup at SS, ``func``
+     - +37.5 ps
+     - +36.4 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +6.4 ps
+     - +6.2 ps
+   * - Mean clock arrival at the ``clk`` port registers at SS
+       (``check-port-registers``)
+     - 262.7 ps
+     - 276.1 ps
+   * - Cells, taps and fill aside
+     - 59,693
+     - 57,730
+   * - Power at TT on the workload, one block
+     - 72.50 mW
+     - 68.25 mW
+   * - Power outside the macros, one block
+     - 19.24 mW
+     - 14.99 mW
+   * - Power for sixteen blocks
+     - 1,160 mW
+     - 1,092 mW
+   * - Power outside the macros, sixteen blocks
+     - 308 mW
+     - 240 mW
+   * - Static drop on VDD
+     - 0.65%
+     - 0.58% (4.04 mV)
+
+The clock arrives about 13 ps later at release 2.0's port registers than at
+release 1.2's, since the tree has a level more to most leaves, so a top that
+balanced its tree to release 1.2 balances it again to release 2.0's timing
+views. Hold at FF inside the block is +6.2 ps, which covers the 4 to 6 ps by
+which flat timing at a top was seen to read a block's hold worse. The power
+figures count each macro with its view's 3.16 mW and the specification's
+3.5 mW. The macro clocks are not gated, so the macros' figure is release
+1.2's.
+
 Views
 =====
 

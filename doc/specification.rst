@@ -1107,8 +1107,8 @@ read only behind its own valid flag. The test enable of each gate is
 The gates move 3,108 registers off the free clock, which leaves 1,123 on
 it. Their leaf buffers go with them, about 1.4 mW of the 2.10 mW, less the
 tree that each new gate needs below it (0.8 mW, most of it under the beat
-gate, the slot gates and the product gates). The tree grows from 8 to 12
-levels, and the clock reaches the registers about 60 ps later at SS. In
+gate, the slot gates and the product gates). The tree grows by one or two
+levels to the register leaves, so the clock reaches the registers later. In
 all, the measures are estimated at 3.5 to 4.5 mW, against the 2.9 mW that
 the goal asks.
 
