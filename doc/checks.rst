@@ -484,6 +484,18 @@ and each of the three faults alone failed on its own line. A pin with a
 as not closed. The faults were run on copies outside the build, and none of
 them is yet in a sign-off configuration.
 
+Checks of release 2.0
+---------------------
+
+Release 2.0 runs the same nine checks on its own folder (``make
+own-checks-2.0``, each also a target with the prefix ``release-2.0-``), the
+abstract compared with release 1.2's. Its configuration plants the grade's
+13 faults in release 2.0's copy and build, with 12,000 cells swapped to
+SLVT. All 13 were caught (runs/017). On the first layout of release 2.0 the
+clock slew check failed on the clean database, with 17 clock gate pins over
+60 ps at SS, so the sign-off could not judge the fault of the weak clock
+buffer (runs/016).
+
 Inputs
 ======
 
