@@ -16,8 +16,9 @@ the sign-off of ``signoff/tse-2.0.toml`` and the own checks.
 Release 2.0 takes 14.99 mW outside the macros at TT on the bench's workload
 run, 22% below release 1.2's 19.24 mW and within the goal of 16.3 mW. It
 meets 889 ps with +36.4 ps of setup at SS and +6.2 ps of hold at FF in both
-modes, and ``make signoff-record-2.0`` ended SIGNOFF PASS with every own
-check passing (runs/017).
+modes. ``make signoff-record-2.0`` and, from a clean clone of commit
+aabb7c9, ``make release-2.0`` with the release bars ended SIGNOFF PASS,
+with all 13 faults caught and every own check passing (runs/017).
 
 Measures
 ========
@@ -71,7 +72,10 @@ passes unchanged on release 2.0's RTL and on its netlist in the sign-off.
 
 Release 2.0 also takes the port budgets' reference pin on the extracted
 wires at the routed ECO (``port_reference_after_parasitics``), as the
-sign-off does, and keeps the block's ECO hold margin of 7 ps.
+sign-off does, and keeps the block's ECO hold margin of 7 ps. The sign-off
+read hold 0.9 ps below the flow's extraction on the final layout and 1.7 ps
+below it on the first, so the margin leaves the final layout 0.2 ps above the
+6.0 ps kept for a top, and a margin of 8 ps would cover both layouts.
 
 Power by part
 =============
@@ -251,7 +255,12 @@ pin of a plane macro behind its BUFx12f buffer, as release 1.2's tree left a
 leaf buffer input at 59.1 ps. The first layout of release 2.0 broke the
 limit at 17 gate clock pins (runs/016).
 
-Hold at FF is +6.2 ps, inside the 6.0 ps that a top needs to time the block
+The DRC deck ran on the default draw and on 20 further seeds, each in full,
+and every draw passed. Together they checked 255 of the die's 361 windows
+of 10 um, which is 83.6% of the 305 windows that touch the block. The other
+56 lie wholly in the notch and are never drawn (runs/017).
+
+Hold at FF is +6.2 ps, above the 6.0 ps that a top needs to time the block
 from its timing views. The flow's extraction read +7.1 ps, so the ECO's
 margin of 7 ps stands 0.9 ps above the sign-off, where the grade's reference
 taken before the parasitics stood 3.2 ps above it.

@@ -62,8 +62,10 @@ checks passing and three failing:
   loads over 20 by 35 um, 13 of them gates of lanes 7 and 8.
 * ``record``: ``runs/signoff.csv`` had no row of ``tse-2.0`` yet.
 
-Every other check passed, slack among them (36 of 36), with the goal of
-15.04 mW met.
+Every other check passed, slack among them (36 of 36), with +34.0 ps of
+setup at SS and +5.4 ps of hold at FF, and the goal of 15.04 mW met. That
+hold lay 1.7 ps below the flow's extraction and under the 6.0 ps that a top
+needs.
 
 Second layout
 =============
@@ -84,14 +86,14 @@ no gate's clock pin exceeds 60 ps.
      - Release 1.2
      - First layout
      - Second layout
-   * - Setup at SS, flow's extraction
-     - +30.5 ps
-     - +27.5 ps
-     - +27.8 ps
-   * - Hold at FF, flow's extraction
-     - +9.1 ps
-     - +7.1 ps
-     - +7.1 ps
+   * - Setup at SS, sign-off (flow's extraction)
+     - +37.5 ps (+30.5 ps)
+     - +34.0 ps (+27.5 ps)
+     - +36.4 ps (+27.8 ps)
+   * - Hold at FF, sign-off (flow's extraction)
+     - +6.4 ps (+9.1 ps)
+     - +5.4 ps (+7.1 ps)
+     - +6.2 ps (+7.1 ps)
    * - Cells after routing, taps and fill aside
      - 59,693
      - 57,945

@@ -199,3 +199,49 @@ means the stage did not reach that figure. Each row names its record.
      - 0
      - 0 router; deck passes
      - the DEFs of runs/008 and runs/012
+   * - 016 release 1.2's power by part
+     - 303d414
+     - sign-off power check
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 19.24 mW outside the macros
+   * - 016 release 2.0's first layout
+     - e4b07e9 to 1bf362f
+     - whole sign-off
+     - +34.0 (sign-off)
+     - 0
+     - +5.4 at FF (sign-off)
+     - 0
+     - 0 router; default draw passes
+     - 57,945 cells; 15.04 mW outside the macros; rtl check and clock
+       slew own check fail
+   * - 016 and 017 release 2.0's second layout, record run
+     - cdd639e
+     - whole sign-off with ``--record``, own checks
+     - +36.4 (sign-off)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 router; default draw passes
+     - 57,730 cells, 10,689 um2; 14.99 mW outside the macros
+   * - 017 release 2.0's release run from a clean clone
+     - aabb7c9
+     - whole sign-off, release bars, own checks
+     - +36.4 (sign-off)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 router; deck passes
+     - the DEF of the record run
+   * - 017 DRC draws of release 2.0
+     - aabb7c9
+     - ``--only drc`` with other seeds
+     - -
+     - -
+     - -
+     - -
+     - 20 draws beside the default, all pass; 255 of 361 windows
+     - -

@@ -1,7 +1,7 @@
 # Orinoco-TSE transform search engine
 
 The transform search engine takes one coding unit of inter-prediction residuals at a time, evaluates nine transform positions with and without the secondary transform, and returns the cheapest of the 18 candidates as one 64-bit decision word.
-It is a flat ASAP7 block with eight `fakeram_256x64` macros, clocked at 889 ps at the SS corner (0.63 V, 100 C), with a configuration ring on its own 5 ns clock. A 1,200 MHz grade (833 ps) of the same function is laid out in the same outline and pins.
+It is a flat ASAP7 block with eight `fakeram_256x64` macros, clocked at 889 ps at the SS corner (0.63 V, 100 C), with a configuration ring on its own 5 ns clock. A 1,200 MHz grade (833 ps) of the same function, and release 2.0, which gates idle registers to take 22% less power outside the macros, are laid out in the same outline and pins.
 
 ![Layout](doc/layout-1.2.png)
 
@@ -19,34 +19,37 @@ Release 1.2 (`doc/release-1.2.rst`) counts a header whose QP is above 79 as a pr
 
 The 1,200 MHz grade (`doc/grade-1200.rst`) lays out release 1.2's function anew at 833 ps in the outline, signal pins, pin order and M9 supply pins of the 889 ps block. Its constraints, settings and spare cell table are in `grade-1200/`, laid over the block's, and its configuration is `signoff/tse-1200.toml`. `make signoff-1200` and `make release-1200` synthesize release 1.2's RTL, run every stage of the block's flow in `build/tse-1200/`, write the GDS and views and run the sign-off and the own checks, to which the grade adds the clock-pin slew at every pin of the tree at every corner, the port registers at every corner and the abstract's pins against release 1.2's (`make own-checks-1200`). The grade is **signed off**: from a clean clone of commit a7f4a99, `make release-1200` ended SIGNOFF PASS with the release bars, with 30 checks passing, `lock`, `faults` (the block's ten faults planted in the grade's copy and build, and three of its own checks, 13 of 13) and `record` among them, four not applicable (frozen, antenna, rebuilt, levels), and all nine own checks passing. Setup is +20.5 ps at SS at 833 ps and hold +9.9 ps at FF in both modes (runs/015). The grade needed no RTL change, and `signoff/pending` holds no row of it. Its pictures are `doc/layout-1200.png` and `doc/units-1200.png` (`make grade-layout-picture grade-units-picture`). Later commits change documents and records only.
 
-From a clean clone of commit 6556f12, which changes the flow scripts for the grade with every change off by default, `make signoff` and `make signoff-1.2` again ended SIGNOFF PASS and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte for byte (runs/015).
+Release 2.0 (`doc/release-2.0.rst`) is the lower-power revision of the 889 ps block: release 1.2's function with clock gates that stop idle pipeline and accumulator registers (specification, section Power of release 2.0), laid out anew at 889 ps in release 1.2's outline, signal pins, pin order and M9 supply pins, with the grade's clock trunk. Its RTL patches, settings and period and budget file are in `release-2.0/`, and its configuration is `signoff/tse-2.0.toml`. `make signoff-2.0` and `make release-2.0` build it in `build/tse-2.0/` and run the sign-off and the own checks of the grade (`make own-checks-2.0`). Release 2.0 takes 14.99 mW outside the macros at TT on the workload, 22% below release 1.2's 19.24 mW and within the goal of 16.3 mW, with +36.4 ps of setup at SS and +6.2 ps of hold at FF (runs/016, runs/017). Release 2.0 is **signed off**: `make signoff-record-2.0` (commit cdd639e) and, from a clean clone of commit aabb7c9, `make release-2.0` with the release bars each ended SIGNOFF PASS, the latter with 30 checks passing, `lock`, `goals` (the power goal among them), `faults` (13 of 13) and `record` among them, four not applicable (frozen, antenna, rebuilt, levels), and all nine own checks passing on the final database (runs/017). Its pictures are `doc/layout-2.0.png` and `doc/units-2.0.png` (`make release-2.0-layout-picture release-2.0-units-picture`). Hold at FF is +6.2 ps, 0.2 ps above the 6.0 ps kept for a top; the first layout read +5.4 ps, 1.7 ps below the flow's extraction, where the second read 0.9 ps below it, and the ECO keeps the block's margin of 7 ps. The worst clock pin of the tree is 59.6 ps at SS, at a macro's clock pin (own check).
 
-The open list `signoff/pending` is empty. What stays open beside it: five mutants survive in all three releases, within the sign-off's bars, and `tb/README.rst` gives for each why no input at the ports can make it visible (102 and 106 were worked out again and checked with twin copies for release 1.2, runs/012). The decision count's wrap is tested by `make bench-wrap-1.2` (46 s, on the RTL of release 1.2, outside CI and the sign-off), and the decision that wraps it falls after its capture's edge, not at it.
+From a clean clone of commit 6556f12, which changes the flow scripts for the grade with every change off by default, `make signoff` and `make signoff-1.2` again ended SIGNOFF PASS and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte for byte (runs/015). From clean clones of commit aabb7c9, which reads the period and budgets from one file per configuration and adds release 2.0's flow setting (off for the older builds), `make signoff`, `make signoff-1.2` and `make signoff-1200` ended SIGNOFF PASS with every own check passing and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 and of the grade byte for byte (runs/017).
 
-Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them, and on the 1,200 MHz grade only the default draw was run. Of the 15 windows that release 1.2 changed, five passing draws checked 13 (runs/012); windows (1, 7) and (1, 8), mostly over plane macro a0, were in none of 42 draws listed. Of release 1.1's 116 changed windows, twenty-four draws checked 113 (runs/010), and of the three left, the one at column 12 of row 0 was checked on release 1.2's database, while (1, 16) and (3, 16), over the residual macros, were in no draw. The macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence checks compare with `scan_en` at 0, and the scan shift is checked by the project's own simulation; no gate-level simulation with delays was run. The sign-off's own comparison of the final netlist with the RTL leaves 936 of its 47,956 compare points (the column lane products) to 64 random runs of 20,000 cycles; the own check `check-equiv-final` proves each release's final netlist equal to its RTL with the team's equivalence checker, all 1,195 of its compare points, none left undecided, with the synthesis stages of the same RTL as hints.
+The open list `signoff/pending` is empty. What stays open beside it: five mutants survive in all three releases and in release 2.0, which adds a sixth of its own draw (the intake's square stage loaded in every cycle), all within the sign-off's bars, and `tb/README.rst` gives for each why no input at the ports can make it visible (102 and 106 were worked out again and checked with twin copies for release 1.2, runs/012). The decision count's wrap is tested by `make bench-wrap-1.2` (46 s, on the RTL of release 1.2, outside CI and the sign-off), and the decision that wraps it falls after its capture's edge, not at it.
+
+Checks that the sign-off leaves out or samples: the DRC deck runs on 73 of the die's 361 windows, as the command draws them, and on the 1,200 MHz grade only the default draw was run. Release 2.0 is new in every window: its default draw and 20 further seeds, each run in full and passing, checked 255 of the die's 361 windows (70.6%) and 255 of the 305 that touch the block (83.6%), short of the 85% that was aimed at; the 56 windows wholly in the notch hold nothing and are never drawn, and the windows in no draw, mostly over the plane macros, under the residual macros and along the south edge, are listed in runs/017. Of the 15 windows that release 1.2 changed, five passing draws checked 13 (runs/012); windows (1, 7) and (1, 8), mostly over plane macro a0, were in none of 42 draws listed. Of release 1.1's 116 changed windows, twenty-four draws checked 113 (runs/010), and of the three left, the one at column 12 of row 0 was checked on release 1.2's database, while (1, 16) and (3, 16), over the residual macros, were in no draw. The macro's views are typical-only, so macro paths, power and drop are estimates; the equivalence checks compare with `scan_en` at 0, and the scan shift is checked by the project's own simulation; no gate-level simulation with delays was run. The sign-off's own comparison of the final netlist with the RTL leaves 936 of its 47,956 compare points (the column lane products) to 64 random runs of 20,000 cycles; the own check `check-equiv-final` proves each release's final netlist equal to its RTL with the team's equivalence checker, all 1,195 of its compare points, none left undecided, with the synthesis stages of the same RTL as hints.
 
 ## Targets
 
-Throughput and latency are the bench's figures on the RTL, which releases 1.1 and 1.2 leave unchanged. Timing, clocks, cells, drop and utilization are the sign-off's figures on the routed block of release 1.2 (runs/012), with those of releases 1.1 (runs/010) and 1.0 (runs/008) in parentheses where they differ. The last column holds the figures of the 1,200 MHz grade, each from the run that it names.
+Throughput and latency are the bench's figures on the RTL, which releases 1.1 and 1.2 leave unchanged. Timing, clocks, cells, drop and utilization are the sign-off's figures on the routed block of release 1.2 (runs/012), with those of releases 1.1 (runs/010) and 1.0 (runs/008) in parentheses where they differ. The last two columns hold the figures of the 1,200 MHz grade and of release 2.0, each from the run that it names. Release 2.0 changes registers inside the block only, so the bench's figures are release 1.2's.
 
-| Figure | Target | Release 1.2, measured | 1,200 MHz grade, measured |
-| --- | --- | --- | --- |
-| Clock `clk` at SS, 0.63 V, 100 C | 889 ps; 833 ps for the grade | met: +37.5 ps setup at SS, +6.4 ps hold at FF (1.1: +6.6 ps, 1.0: +5.6 ps), non-negative in `func` and `shift` at SS, TT and FF (sign-off `slack`, 36 of 36, runs/012) | met: +20.5 ps setup at SS, +9.9 ps hold at FF, 36 of 36 (runs/015) |
-| Clock `ring_clk` | 5.0 ns | met (same check) | met (same check, runs/015) |
-| Port registers from the mean clock arrival | 30 ps at most | 19.1 ps at SS (sign-off `clocks`, release 1.0) | 15.2 ps at SS (sign-off `clocks`); 20.6 ps from the port registers' own mean at SS, TT and FF (own check, runs/015) |
-| Clock-pin slew | 60 ps at most | 39.2 ps at TT (sign-off `clocks`) | 38.7 ps at TT (sign-off `clocks`); 51.3 ps at SS at every pin of the tree, buffer inputs included (own check, runs/015) |
-| Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,328 for the RTL of release 1.2, whose layout keeps release 1.1's cells (1.1: 54,164, 1.0: 54,145); 59,693 after routing, taps and fill aside, with 649 hold buffers and 96 spare cells, two of them used by release 1.2 (1.0: 59,410 and 509) | 54,706 at 833 ps; 59,462 after routing, taps and fill aside, with 800 hold buffers and the 96 spare cells of release 1.1 (runs/015) |
-| Hold buffers | 1,500 at most, the outline's allowance | 649: 149 on macro data pins, 121 on port registers and residual macros, 33 on mixed port ends, 128 on scan hops, 218 between registers (`make eco-hold-report`, runs/009; 1.0: 509) | 800: 118 on macro data pins, 7 on macro controls, 84 on port registers, 81 on mixed port ends, 152 on scan hops, 358 between registers (`make grade-hold-report`, runs/015) |
-| Die area | 35,925.5 um2 at most, the outline fixed at RTL freeze | 35,925.4 um2 (sign-off goal) | 35,925.4 um2, the same outline and pins (sign-off goal, own check of the abstract, runs/015) |
-| SLVT share of cells | 25% at most | 11.75% after routing (own check) | 8.15% after routing (own check, runs/015) |
-| Utilization of the L outline | 54% at the floorplan | 53.87% at the floorplan; 55.83% after the change (1.0: 55.75%, own check) | 54.08% at the floorplan; 55.91% after routing (own check, runs/015) |
-| Slot distance of scripted lane registers | 1 um at most | 0.000 um after detailed placement, routing and the change (own check) | 0.000 um after detailed placement, routing and the ECO stage (own check, runs/015) |
-| Routing | M1 to M7 signals, clean | 0 router violations, 0 opens and shorts; sign-off `routing` passes | the same (runs/015) |
-| Static drop per rail | 3% at most | 0.65% on VDD (4.56 mV) at 72.5 mW, each macro counted with its view's 3.16 mW and the specification's 3.5 mW; an estimate, since the macro's views are typical-only | 0.67% on VDD (4.67 mV) at 74.5 mW, counted alike (runs/015) |
-| 16x16 CU interval times lanes | 12,800 lane-cycles at most | 12,588 (1,049 cycles at 12 lanes) | the same, at 833 ps (runs/015) |
-| 32x32 CU interval times lanes | 102,400 lane-cycles at most | 98,604 (8,217 cycles at 12 lanes) | the same |
-| 16x16 latency less 40, times lanes | 25,600 lane-cycles at most | 23,928 (2,034 cycles at 12 lanes) | the same |
-| 32x32 latency less 40, times lanes | 204,800 lane-cycles at most | 144,588 (12,089 cycles at 12 lanes) | the same |
+| Figure | Target | Release 1.2, measured | 1,200 MHz grade, measured | Release 2.0, measured |
+| --- | --- | --- | --- | --- |
+| Clock `clk` at SS, 0.63 V, 100 C | 889 ps; 833 ps for the grade | met: +37.5 ps setup at SS, +6.4 ps hold at FF (1.1: +6.6 ps, 1.0: +5.6 ps), non-negative in `func` and `shift` at SS, TT and FF (sign-off `slack`, 36 of 36, runs/012) | met: +20.5 ps setup at SS, +9.9 ps hold at FF, 36 of 36 (runs/015) | met: +36.4 ps setup at SS, +6.2 ps hold at FF, 36 of 36 (runs/017) |
+| Clock `ring_clk` | 5.0 ns | met (same check) | met (same check, runs/015) | met (same check, runs/017) |
+| Port registers from the mean clock arrival | 30 ps at most | 19.1 ps at SS (sign-off `clocks`, release 1.0) | 15.2 ps at SS (sign-off `clocks`); 20.6 ps from the port registers' own mean at SS, TT and FF (own check, runs/015) | 16.3 ps at SS (sign-off `clocks`); 17.1 ps from the port registers' own mean at SS, TT and FF (own check, runs/017) |
+| Clock-pin slew | 60 ps at most | 39.2 ps at TT (sign-off `clocks`) | 38.7 ps at TT (sign-off `clocks`); 51.3 ps at SS at every pin of the tree, buffer inputs included (own check, runs/015) | 37.1 ps at TT (sign-off `clocks`); 59.6 ps at SS at every pin of the tree, at a macro's clock pin (own check, runs/017) |
+| Standard cells after synthesis | about 52,000 planned, 104,000 at most | 54,328 for the RTL of release 1.2, whose layout keeps release 1.1's cells (1.1: 54,164, 1.0: 54,145); 59,693 after routing, taps and fill aside, with 649 hold buffers and 96 spare cells, two of them used by release 1.2 (1.0: 59,410 and 509) | 54,706 at 833 ps; 59,462 after routing, taps and fill aside, with 800 hold buffers and the 96 spare cells of release 1.1 (runs/015) | 52,511 with 255 clock gates; 57,730 after routing, taps and fill aside, with 903 hold buffers and the 96 spare cells of release 1.1 (runs/017) |
+| Hold buffers | 1,500 at most, the outline's allowance | 649: 149 on macro data pins, 121 on port registers and residual macros, 33 on mixed port ends, 128 on scan hops, 218 between registers (`make eco-hold-report`, runs/009; 1.0: 509) | 800: 118 on macro data pins, 7 on macro controls, 84 on port registers, 81 on mixed port ends, 152 on scan hops, 358 between registers (`make grade-hold-report`, runs/015) | 903: 381 on macro data pins, 161 on port registers, 273 between registers, 78 on scan hops, 10 on macro controls and mixed ends (`make release-2.0-hold-report`, runs/017) |
+| Die area | 35,925.5 um2 at most, the outline fixed at RTL freeze | 35,925.4 um2 (sign-off goal) | 35,925.4 um2, the same outline and pins (sign-off goal, own check of the abstract, runs/015) | 35,925.4 um2, the same outline and pins (sign-off goal, own check of the abstract, runs/017) |
+| SLVT share of cells | 25% at most | 11.75% after routing (own check) | 8.15% after routing (own check, runs/015) | 9.90% after routing (own check, runs/017) |
+| Utilization of the L outline | 54% at the floorplan | 53.87% at the floorplan; 55.83% after the change (1.0: 55.75%, own check) | 54.08% at the floorplan; 55.91% after routing (own check, runs/015) | 55.36% after routing (own check, runs/017) |
+| Slot distance of scripted lane registers | 1 um at most | 0.000 um after detailed placement, routing and the change (own check) | 0.000 um after detailed placement, routing and the ECO stage (own check, runs/015) | 0.000 um after detailed placement, routing and the ECO stage (own check, runs/017) |
+| Routing | M1 to M7 signals, clean | 0 router violations, 0 opens and shorts; sign-off `routing` passes | the same (runs/015) | the same (runs/017) |
+| Static drop per rail | 3% at most | 0.65% on VDD (4.56 mV) at 72.5 mW, each macro counted with its view's 3.16 mW and the specification's 3.5 mW; an estimate, since the macro's views are typical-only | 0.67% on VDD (4.67 mV) at 74.5 mW, counted alike (runs/015) | 0.58% on VDD (4.04 mV) at 68.2 mW, counted alike (runs/017) |
+| Power outside the macros at TT on the workload | 16.3 mW at most, for release 2.0 | 19.24 mW of 72.50 mW (runs/016) | 19.6 mW of 74.5 mW (runs/015) | 14.99 mW of 68.25 mW (sign-off goal `core_power_mw`, runs/017) |
+| 16x16 CU interval times lanes | 12,800 lane-cycles at most | 12,588 (1,049 cycles at 12 lanes) | the same, at 833 ps (runs/015) | the same, on release 2.0's RTL (runs/017) |
+| 32x32 CU interval times lanes | 102,400 lane-cycles at most | 98,604 (8,217 cycles at 12 lanes) | the same | the same |
+| 16x16 latency less 40, times lanes | 25,600 lane-cycles at most | 23,928 (2,034 cycles at 12 lanes) | the same | the same |
+| 32x32 latency less 40, times lanes | 204,800 lane-cycles at most | 144,588 (12,089 cycles at 12 lanes) | the same | the same |
 
 Hold at FF is +6.4 ps inside the block of release 1.2 and +6.6 ps in release 1.1, which covers the 4 to 6 ps by which flat timing at a top was seen to read a block's hold worse, so their timing views suffice for hold. With release 1.0 (+5.6 ps) the top must time the block flat (`doc/integration.rst`).
 
@@ -62,10 +65,12 @@ The team's synthesis, layout, simulation and equivalence tools, with their versi
 make ci
 ```
 
-This runs the bench, mutant, coverage and design checks of the sign-off, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed design, the floorplan check, then the lock, design and bench checks of releases 1.1 and 1.2 on their patched copies, and last the lock, design and bench checks of the 1,200 MHz grade, its synthesis and placement, its early sign-off and its floorplan check.
+This runs the bench, mutant, coverage and design checks of the sign-off, synthesis, the layout through placement, the equivalence of the placed netlist with the RTL, the early sign-off of the constraints on the placed design, the floorplan check, then the lock, design and bench checks of releases 1.1 and 1.2 on their patched copies, then the lock, design and bench checks of the 1,200 MHz grade, its synthesis and placement, its early sign-off and its floorplan check, and last the same for release 2.0.
 
 `make signoff` builds the block from a clean checkout to GDS and the hand-off views (`build/handoff/`), runs the whole sign-off and then the project's own checks (`make own-checks`, described in `doc/checks.rst`). Only SIGNOFF PASS is signed off. `make release` does the same with the sign-off's release bars, under which nothing may stay open. `make hold-report`, `make integration-report` and `make units-picture` write the hold buffers by class, the integration figures and the unit picture from the final database. `make signoff-record` does the same with `--record`, which rewrites `runs/signoff.csv` from the run's figures; that file is generated so, and committed after a change that moves the figures.
 
 `make signoff-1.1` and `make release-1.1` build release 1.0's final database, apply the change (`make eco-layout`), write the GDS and views to `build/eco/handoff/`, run the sign-off of `signoff/tse-1.1.toml` and then the own checks on the changed database (`make own-checks-1.1`). `make eco-hold-report`, `make eco-integration-report` and `make eco-pictures` give release 1.1's hold buffers by class, integration figures and pictures.
 
 `make signoff-1.2` and `make release-1.2` build release 1.1's final database, apply the metal-only change (`make eco-1.2-layout`), write the GDS and views to `build/eco-1.2/handoff/`, run the sign-off of `signoff/tse-1.2.toml` and then the own checks on the changed database (`make own-checks-1.2`, with `check-base-layers-1.2`). `make eco-1.2-pictures` draws its pictures, and `make bench-wrap-1.2` runs the decision-count wrap test on its RTL.
+
+`make signoff-2.0` and `make release-2.0` synthesize release 2.0's RTL, run every stage of the block's flow with `release-2.0/settings.tcl` in `build/tse-2.0/`, write the GDS and views to `build/tse-2.0/handoff/`, and run the sign-off of `signoff/tse-2.0.toml` and the own checks. `make power-units-1.2` and `make power-units-2.0` run the sign-off's power check on each final database and sum it by part and unit, and `scripts/drc_coverage.py` counts the DRC windows that several sign-off draws checked.
