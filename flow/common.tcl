@@ -116,12 +116,21 @@ proc find_site {} {
   fail "no site $::site_name"
 }
 
-# notch width on the site grid and height on the row grid, each the nearest
+# notch width on the site grid and height on the row grid: a fixed size, or each the nearest
 # to its share of the die
 proc notch_size {die_width} {
   set site [find_site]
   set site_width [$site getWidth]
   set row_height [$site getHeight]
+  if {$::fixed_notch ne ""} {
+    lassign $::fixed_notch width height
+    set notch_width [dbu $width]
+    set notch_height [dbu $height]
+    if {$notch_width % $site_width != 0 || $notch_height % $row_height != 0} {
+      fail "notch $width x $height um is off the site or row grid"
+    }
+    return [list $notch_width $notch_height]
+  }
   set notch_width [expr {round($die_width * $::notch_width_share / $site_width) * $site_width}]
   set notch_height [expr {round($die_width * $::notch_height_share / $row_height) * $row_height}]
   return [list $notch_width $notch_height]

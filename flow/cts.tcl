@@ -46,9 +46,9 @@ proc scan_enable_loads {root} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|INV|HB)} $master]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
         lappend buffers $inst
-        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + [regexp {^(CK)?INV} $master]}]]
       } elseif {$inversions % 2 != 0} {
         fail "[plain_name $inst] takes scan_en inverted"
       } else {
@@ -211,6 +211,27 @@ proc net_arrival {net} {
   fail "clock net [$net getName] has no driving cell"
 }
 
+# the mean clock arrival, at the lead's scene, of the registers that launch
+# into a macro's data and control inputs
+proc launch_arrival {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend pins [get_pins [plain_name $inst]/[[$iterm getMTerm] getName]]
+    }
+  }
+  set arrivals {}
+  foreach pin [get_fanin -to $pins -startpoints_only -flat] {
+    if {[string first / [get_full_name $pin]] >= 0} {
+      lappend arrivals [pin_arrival $::macro_lead_scene $pin]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    fail "no register launches into [plain_name $inst]"
+  }
+  return [list [mean $arrivals] [llength $arrivals]]
+}
+
 proc lead_net {parent} {
   set target [expr {[net_arrival $parent] - $::macro_clock_lead}]
   set net $parent
@@ -233,6 +254,53 @@ proc lead_net {parent} {
   return $net
 }
 
+# the net one buffer up a branch, or none at the root
+proc upper_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set above [[[$iterm getInst] findITerm A] getNet]
+      if {[llength [$above getBTerms]] == 0} {
+        return $above
+      }
+    }
+  }
+  return ""
+}
+
+# halfway, to split the long wire between the branch and the buffer
+proc place_halfway {buffer parent iterm} {
+  lassign [$iterm getAvgXY] - pin_x pin_y
+  foreach driver [$parent getITerms] {
+    if {[$driver isOutputSignal]} {
+      lassign [[$driver getInst] getLocation] x y
+      $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    }
+  }
+}
+
+# The macro's buffer moves up its branch until the macro's clock pin, timed
+# on the placement, arrives the lead ahead of the registers that launch into
+# the macro. A step up a branch moves the arrival by 20 to 40 ps, so the lead
+# ends at or above its target.
+proc raise_macro_tap {buffer parent iterm} {
+  lassign [launch_arrival [$iterm getInst]] launch count
+  set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+  while {1} {
+    place_halfway $buffer $parent $iterm
+    estimate_parasitics -placement
+    set lead [expr {$launch - [pin_arrival $::macro_lead_scene $pin]}]
+    puts [format "clocks: %s on %s, %.1f ps ahead of its %d launching registers at %s" \
+      [plain_name [$iterm getInst]] [plain_name $parent] $lead $count $::macro_lead_scene]
+    set above [upper_net $parent]
+    if {$lead >= $::macro_clock_lead || $above eq ""} {
+      return $parent
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above
+    set parent $above
+  }
+}
+
 # timing on the new tree
 set ::clock_tree_built 1
 read_modes
@@ -246,7 +314,7 @@ foreach entry $macro_clocks {
   set inst [$iterm getInst]
   set name [string map {. _} [plain_name $inst]]
   set parent [leaf_parent $iterm [ungated_leaves [plain_name [lindex [$old_net getBTerms] 0]]]]
-  if {[plain_name $inst] ni $port_macros} {
+  if {[plain_name $inst] ni $port_macros && $macro_lead_reference eq "leaf"} {
     set parent [lead_net $parent]
   }
   set buffer [odb::dbInst_create $block $macro_buffer_master ${name}_clock_buffer]
@@ -262,16 +330,12 @@ foreach entry $macro_clocks {
     set buffer_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - [$macro_buffer_master getWidth] - [dbu $macro_halo] : [$box xMax] + [dbu $macro_halo]}]
     $buffer setLocation $buffer_x $y
   } else {
-    # halfway, to split the long wire between the branch and the buffer
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    foreach driver [$parent getITerms] {
-      if {[$driver isOutputSignal]} {
-        lassign [[$driver getInst] getLocation] x y
-        $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
-      }
-    }
+    place_halfway $buffer $parent $iterm
   }
   $buffer setPlacementStatus PLACED
+  if {[plain_name $inst] ni $port_macros && $macro_lead_reference eq "launch"} {
+    set parent [raise_macro_tap $buffer $parent $iterm]
+  }
   puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
 }
 

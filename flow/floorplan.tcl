@@ -36,8 +36,14 @@ if {[llength $other_flops] > 0} {
 set scan_area [expr {$flop_count * ([master_area $scan_flop_cell] - [master_area $plain_flop_cell])}]
 set hold_area [expr {$hold_buffer_count * [master_area $hold_buffer_cell]}]
 set needed_area [expr {$cell_area + $scan_area + $hold_area + $macro_area}]
-set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set raw_width [expr {sqrt($needed_area / ($core_utilization * $l_share))}]
+if {$fixed_notch eq ""} {
+  set l_share [expr {1.0 - $notch_width_share * $notch_height_share}]
+  set raw_width [expr {sqrt($needed_area / ($core_utilization * $l_share))}]
+} else {
+  # the L at the utilization around a notch of its own size
+  lassign $fixed_notch notch_um_width notch_um_height
+  set raw_width [expr {sqrt($needed_area / $core_utilization + $notch_um_width * $notch_um_height)}]
+}
 
 # die width on the row grid, which is also the site grid, and each notch edge
 # on its own grid

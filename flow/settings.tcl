@@ -43,6 +43,8 @@ set core_utilization 0.54
 set fixed_die_width ""
 set notch_width_share 0.40
 set notch_height_share 0.45
+# a notch of a given size in um, width and height, in place of the shares
+set fixed_notch ""
 set hold_buffer_count 1500
 set hold_buffer_cell BUFx2_ASAP7_75t_L
 set plain_flop_cell DFFHQNx1_ASAP7_75t_L
@@ -140,8 +142,10 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
-# macro clock lead at the slow corner
+# macro clock lead at the slow corner, ahead of the branch next to the macro
+# (leaf) or of the registers that launch into it (launch)
 set macro_clock_lead 55
+set macro_lead_reference leaf
 set macro_lead_scene ss
 set clock_max_skew 20
 set clock_max_slew 55

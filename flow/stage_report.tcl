@@ -115,8 +115,20 @@ proc report_clock_tree {scenes} {
       with_output_to_variable text [list report_arrival -scene $scene $pin]
       regexp {\((\S+) \^\)} $text - clock
       set average [mean [dict values [dict get $latencies $scene $clock]]]
-      puts [format "clocks: %s %s macro %s at %.1f ps, %.1f ps ahead of the register mean" $scene $clock \
-        [get_full_name $inst] $latency [expr {$average - $latency}]]
+      # and against the registers that launch into its inputs
+      set inputs [get_pins -quiet [get_full_name $inst]/* -filter "direction == input"]
+      set launches {}
+      foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[string first / [get_full_name $start]] >= 0 && [get_full_name $start] ne [get_full_name $pin]} {
+          lappend launches [pin_arrival $scene $start]
+        }
+      }
+      set launch_text "no register launches into it"
+      if {[llength $launches] > 0} {
+        set launch_text [format "%.1f ps ahead of its %d launching registers" [expr {[mean $launches] - $latency}] [llength $launches]]
+      }
+      puts [format "clocks: %s %s macro %s at %.1f ps, %.1f ps ahead of the register mean, %s" $scene $clock \
+        [get_full_name $inst] $latency [expr {$average - $latency}] $launch_text]
     }
   }
 
@@ -252,7 +264,7 @@ proc report_scan_enable_tree {} {
       }
       incr fanout
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
         incr buffers
         lappend pending [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
       } else {

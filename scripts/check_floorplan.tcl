@@ -38,15 +38,23 @@ set width [expr {[$die xMax] - [$die xMin]}]
 set height [expr {[$die yMax] - [$die yMin]}]
 set site_width [expr {round(0.054 * $units)}]
 set row_height [expr {round(0.27 * $units)}]
-# each notch edge on its own grid, within half a step of its share
-set notch_width [expr {round($width * $notch_width_share / $site_width) * $site_width}]
-set notch_height [expr {round($height * $notch_height_share / $row_height) * $row_height}]
+# each notch edge on its own grid, within half a step of its share, or of
+# the fixed size where the settings give one
+if {$fixed_notch eq ""} {
+  set notch_share_width [expr {$width * $notch_width_share}]
+  set notch_share_height [expr {$height * $notch_height_share}]
+} else {
+  set notch_share_width [expr {[lindex $fixed_notch 0] * $units}]
+  set notch_share_height [expr {[lindex $fixed_notch 1] * $units}]
+}
+set notch_width [expr {round($notch_share_width / $site_width) * $site_width}]
+set notch_height [expr {round($notch_share_height / $row_height) * $row_height}]
 set notch_x [expr {[$die xMax] - $notch_width}]
 set notch_y [expr {[$die yMax] - $notch_height}]
 set notch [list $notch_x $notch_y [$die xMax] [$die yMax]]
 check [expr {$width == $height}] [format "die %.3f x %.3f um is square" [um $width] [um $height]]
 check [expr {$width % $row_height == 0 && $notch_x % $site_width == 0 && $notch_y % $row_height == 0 \
-  && abs($notch_width - $width * $notch_width_share) <= $site_width / 2.0 && abs($notch_height - $height * $notch_height_share) <= $row_height / 2.0}] \
+  && abs($notch_width - $notch_share_width) <= $site_width / 2.0 && abs($notch_height - $notch_share_height) <= $row_height / 2.0}] \
   [format "notch %.3f x %.3f um at (%.3f, %.3f) on the site and row grids" \
     [um $notch_width] [um $notch_height] [um $notch_x] [um $notch_y]]
 
@@ -238,7 +246,7 @@ proc scan_loads {net scan_out} {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master] && $pin eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master] && $pin eq "A"} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
