@@ -124,8 +124,9 @@ proc notch_size {die_width} {
   set row_height [$site getHeight]
   if {$::fixed_notch ne ""} {
     lassign $::fixed_notch width height
-    set notch_width [dbu $width]
-    set notch_height [dbu $height]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    set notch_width [expr {round($width * $units)}]
+    set notch_height [expr {round($height * $units)}]
     if {$notch_width % $site_width != 0 || $notch_height % $row_height != 0} {
       fail "notch $width x $height um is off the site or row grid"
     }
