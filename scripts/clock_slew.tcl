@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] check_session.tcl]
 
-set slew_limit 60.0
+# the limit in ps from the make target, 60 unless a release sets its own
+set slew_limit [setting CLOCK_SLEW_LIMIT_PS 60.0]
+if {![string is double -strict $slew_limit] || $slew_limit <= 0} {
+  fail "clock slew limit CLOCK_SLEW_LIMIT_PS '$slew_limit' is not a positive number of ps"
+}
+set limit_text [format %g $slew_limit]
 set failures {}
 
 foreach mode $modes {
@@ -49,10 +54,10 @@ foreach mode $modes {
     lappend failures "no clock pins in $corner $mode"
   }
   foreach entry [lrange [lsort -real -decreasing -index 1 $over] 0 4] {
-    puts [format "clock-slew: %s %s over %.0f ps: %s %.1f ps" $corner $mode $slew_limit {*}$entry]
+    puts [format "clock-slew: %s %s over %s ps: %s %.1f ps" $corner $mode $limit_text {*}$entry]
   }
   if {[llength $over] > 0} {
-    lappend failures [format "%d pins over %.0f ps in %s %s, the worst %s" [llength $over] $slew_limit $corner $mode $worst_pin]
+    lappend failures [format "%d pins over %s ps in %s %s, the worst %s" [llength $over] $limit_text $corner $mode $worst_pin]
   }
 }
 
@@ -67,4 +72,4 @@ foreach failure $failures {
 if {[llength $failures] > 0} {
   exit 1
 }
-puts [format "clock-slew: pass, %s every clock pin at most %.0f ps in both modes" $corner $slew_limit]
+puts [format "clock-slew: pass, %s every clock pin at most %s ps in both modes" $corner $limit_text]
