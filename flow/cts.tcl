@@ -278,27 +278,41 @@ proc place_halfway {buffer parent iterm} {
   }
 }
 
-# The macro's buffer moves up its branch until the macro's clock pin, timed
-# on the placement, arrives the lead ahead of the registers that launch into
-# the macro. A step up a branch moves the arrival by 20 to 40 ps, so the lead
-# ends at or above its target.
+# the macro's buffer on a tap, halfway, and its lead on the launching
+# registers as timed on the placement
+proc tap_lead {buffer tap iterm launch count} {
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $tap
+  place_halfway $buffer $tap $iterm
+  estimate_parasitics -placement
+  set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
+  set lead [expr {$launch - [pin_arrival $::macro_lead_scene $pin]}]
+  puts [format "clocks: %s on %s, %.1f ps ahead of its %d launching registers at %s" \
+    [plain_name [$iterm getInst]] [plain_name $tap] $lead $count $::macro_lead_scene]
+  return $lead
+}
+
+# The macro's buffer moves up its branch while that brings the macro's lead
+# on its launching registers nearer the target. A step up a branch moves the
+# arrival by 20 to 50 ps, so the lead ends within about half a step of it.
 proc raise_macro_tap {buffer parent iterm} {
   lassign [launch_arrival [$iterm getInst]] launch count
-  set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
-  while {1} {
-    place_halfway $buffer $parent $iterm
-    estimate_parasitics -placement
-    set lead [expr {$launch - [pin_arrival $::macro_lead_scene $pin]}]
-    puts [format "clocks: %s on %s, %.1f ps ahead of its %d launching registers at %s" \
-      [plain_name [$iterm getInst]] [plain_name $parent] $lead $count $::macro_lead_scene]
+  set lead [tap_lead $buffer $parent $iterm $launch $count]
+  while {$lead < $::macro_clock_lead} {
     set above [upper_net $parent]
-    if {$lead >= $::macro_clock_lead || $above eq ""} {
-      return $parent
+    if {$above eq ""} {
+      break
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $above
+    set above_lead [tap_lead $buffer $above $iterm $launch $count]
+    if {$above_lead - $::macro_clock_lead > $::macro_clock_lead - $lead} {
+      tap_lead $buffer $parent $iterm $launch $count
+      break
+    }
     set parent $above
+    set lead $above_lead
   }
+  return $parent
 }
 
 # timing on the new tree
@@ -323,7 +337,8 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  if {[plain_name $inst] in $port_macros} {
+  set feed_cell $buffer
+  if {[plain_name $inst] in $port_macros || $macro_clock_repeater} {
     # beside the clock pin
     lassign [$iterm getAvgXY] - x y
     set box [$inst getBBox]
@@ -333,8 +348,21 @@ foreach entry $macro_clocks {
     place_halfway $buffer $parent $iterm
   }
   $buffer setPlacementStatus PLACED
+  if {[plain_name $inst] ni $port_macros && $macro_clock_repeater} {
+    # a repeater halfway from the tap, so that neither wire is longer than
+    # half the way and the macro's pin sees a short one
+    set feed_cell [odb::dbInst_create $block $macro_buffer_master ${name}_clock_repeater]
+    set feed [odb::dbNet_create $block ${name}_clock_feed]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    [$feed_cell findITerm Y] connect $feed
+    [$feed_cell findITerm A] connect $parent
+    place_halfway $feed_cell $parent $iterm
+    $feed_cell setPlacementStatus PLACED
+  }
   if {[plain_name $inst] ni $port_macros && $macro_lead_reference eq "launch"} {
-    set parent [raise_macro_tap $buffer $parent $iterm]
+    set parent [raise_macro_tap $feed_cell $parent $iterm]
   }
   puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
 }

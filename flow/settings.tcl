@@ -146,6 +146,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # (leaf) or of the registers that launch into it (launch)
 set macro_clock_lead 55
 set macro_lead_reference leaf
+# 1: a plane macro's clock buffer beside its pin, fed by a repeater halfway
+# from the tap; 0: the buffer alone, halfway
+set macro_clock_repeater 0
 set macro_lead_scene ss
 set clock_max_skew 20
 set clock_max_slew 55
