@@ -19,6 +19,8 @@ include grade-1200/grade.mk
 include grade-1200/budgets.mk
 include scripts/grade_checks.mk
 include release-2.0/release.mk
+include release-3.0/release.mk
+include release-3.0/checks.mk
 include scripts/power.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
@@ -90,7 +92,9 @@ signoff-synth: $(SYNTH_DIR)/tse.v
 
 # what CI runs, the benches of releases 1.1 and 1.2 on their patched copies,
 # then the bench, placement and early sign-off of the grade and of release
-# 2.0; the sign-off's own checks take eight cores there, since CI runs alone
+# 2.0, and the lock, placement and early sign-off of release 3.0, whose RTL
+# and bench are release 2.0's; the sign-off's own checks take eight cores
+# there, since CI runs alone
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
@@ -109,6 +113,9 @@ ci:
 	signoff run signoff/tse-2.0.toml -j 8 --only lock,design,bench --out build/signoff-ci-2.0
 	$(MAKE) release-2.0-signoff-early
 	$(MAKE) release-2.0-layout-check
+	signoff run signoff/tse-3.0.toml -j 8 --only lock --out build/signoff-ci-3.0
+	$(MAKE) release-3.0-signoff-early
+	$(MAKE) release-3.0-layout-check
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff

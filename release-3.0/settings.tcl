@@ -1,0 +1,48 @@
+# release 3.0: release 2.0's netlist in a compact L at 889 ps, with the
+# changes below over the block's settings
+
+# floorplan: the L sized for 65% utilization by the specification's formula,
+# around a notch of the reference cache's own size
+set core_utilization 0.65
+set fixed_notch {75.816 85.320}
+
+# clock tree: release 2.0's trunk, with wires between tree cells cut at 60 um
+set clock_buffer_distance 60
+set clock_trunk_buffer BUFx12f_ASAP7_75t_L
+
+# routed ECO: the port budgets take their reference pin on the extracted
+# wires, as the sign-off does
+set port_reference_after_parasitics 1
+
+# global placement: routability driven, since at this density the placement's
+# routing estimate already showed overflow along the die's south edge
+set place_routability_driven 1
+
+# placement repair: the port nets are held, so that each port keeps the
+# buffer of its own that the repair was seen to remove (scan_in[5])
+set hold_port_nets 1
+
+# clock tree: each plane macro tapped nearest 55 ps at SS ahead of the registers that
+# launch into it (about 27 ps at FF, which with the registers' clock-to-output
+# covers most of the macro's 50 ps of hold; the write paths have over 300 ps
+# of setup to spare at SS and the reads over 600)
+set macro_lead_reference launch
+
+# clock tree: leaves built to 45 ps on the placement's estimate, since the
+# routed leaves of 21 to 24 loads on BUFx4 read up to 56.8 ps at SS where
+# every clock pin must stay at 55 ps or less
+set clock_max_slew 45
+
+# clock tree: the plane macros' taps lie 40 to 100 um from their clock pins,
+# and one buffer halfway left 57 um of wire and 56 ps at a pin; a repeater
+# halfway and the buffer beside the pin split the way in two
+set macro_clock_repeater 1
+
+# global routing: the few edges that overflowed by a track lay on the M5
+# straps' via columns in the column lanes and at the south pins, each with
+# free tracks left, so M4 keeps back half the block's share there
+set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
+
+# floorplan: a spare group a unit at the median of its registers in this
+# release's own placement (make release-3.0-spare-table)
+set spare_table release-3.0/spares.tsv
