@@ -278,18 +278,68 @@ proc place_halfway {buffer parent iterm} {
   }
 }
 
-# the macro's buffer on a tap, halfway, and its lead on the launching
-# registers as timed on the placement
+# the feed from a tap to a plane macro's buffer beside its pin: repeaters
+# from beside the tap's driver to the buffer, at most the feed distance
+# apart, so that a long feed loads neither the tap nor one repeater
+proc build_feed {buffer tap} {
+  global feed_cells feed_nets
+  set block [ord::get_db_block]
+  set name [$buffer getName]
+  if {[info exists feed_cells($name)]} {
+    foreach inst $feed_cells($name) {
+      odb::dbInst_destroy $inst
+    }
+    foreach net $feed_nets($name) {
+      odb::dbNet_destroy $net
+    }
+  }
+  set feed_cells($name) {}
+  set feed_nets($name) {}
+  foreach iterm [$tap getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] start_x start_y
+    }
+  }
+  lassign [$buffer getLocation] end_x end_y
+  set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+  set count [expr {max(1, int(ceil($length / double([dbu $::macro_feed_distance]))))}]
+  set master [$buffer getMaster]
+  set net $tap
+  for {set index 0} {$index < $count} {incr index} {
+    set repeater [odb::dbInst_create $block $master ${name}_feed_$index]
+    set output [odb::dbNet_create $block ${name}_feed_net_$index]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {$start_x + ($end_x - $start_x) * $index / $count}] \
+      [expr {$start_y + ($end_y - $start_y) * $index / $count}]
+    $repeater setPlacementStatus PLACED
+    lappend feed_cells($name) $repeater
+    lappend feed_nets($name) $output
+    set net $output
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  return $count
+}
+
+# the macro's buffer on a tap, halfway or through a feed, and its lead on
+# the launching registers as timed on the placement
 proc tap_lead {buffer tap iterm launch count} {
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $tap
-  place_halfway $buffer $tap $iterm
+  if {$::macro_feed_distance ne ""} {
+    set repeaters [build_feed $buffer $tap]
+  } else {
+    set repeaters 0
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $tap
+    place_halfway $buffer $tap $iterm
+  }
   estimate_parasitics -placement
   set pin [get_pins [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]]
   set lead [expr {$launch - [pin_arrival $::macro_lead_scene $pin]}]
-  puts [format "clocks: %s on %s, %.1f ps ahead of its %d launching registers at %s" \
-    [plain_name [$iterm getInst]] [plain_name $tap] $lead $count $::macro_lead_scene]
+  puts [format "clocks: %s on %s through %d repeaters, %.1f ps ahead of its %d launching registers at %s" \
+    [plain_name [$iterm getInst]] [plain_name $tap] $repeaters $lead $count $::macro_lead_scene]
   return $lead
 }
 
@@ -337,8 +387,7 @@ foreach entry $macro_clocks {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  set feed_cell $buffer
-  if {[plain_name $inst] in $port_macros || $macro_clock_repeater} {
+  if {[plain_name $inst] in $port_macros || $macro_feed_distance ne ""} {
     # beside the clock pin
     lassign [$iterm getAvgXY] - x y
     set box [$inst getBBox]
@@ -348,21 +397,8 @@ foreach entry $macro_clocks {
     place_halfway $buffer $parent $iterm
   }
   $buffer setPlacementStatus PLACED
-  if {[plain_name $inst] ni $port_macros && $macro_clock_repeater} {
-    # a repeater halfway from the tap, so that neither wire is longer than
-    # half the way and the macro's pin sees a short one
-    set feed_cell [odb::dbInst_create $block $macro_buffer_master ${name}_clock_repeater]
-    set feed [odb::dbNet_create $block ${name}_clock_feed]
-    $feed setSigType CLOCK
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    [$feed_cell findITerm Y] connect $feed
-    [$feed_cell findITerm A] connect $parent
-    place_halfway $feed_cell $parent $iterm
-    $feed_cell setPlacementStatus PLACED
-  }
   if {[plain_name $inst] ni $port_macros && $macro_lead_reference eq "launch"} {
-    set parent [raise_macro_tap $feed_cell $parent $iterm]
+    set parent [raise_macro_tap $buffer $parent $iterm]
   }
   puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
 }

@@ -11,6 +11,33 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The tree is built on the placement's estimate, which read leaf nets about
+# 10 ps below their extracted slew, so a tree buffer that drives a pin over
+# the target on the global routes takes the next size up.
+proc size_up_clock_drivers {target} {
+  set block [ord::get_db_block]
+  set sizes [concat $::clock_buffers [list $::clock_root_buffer]]
+  set drivers [dict create]
+  foreach port [clock_ports] {
+    foreach pin [get_fanout -from [get_ports $port]] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $target} {
+        continue
+      }
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      foreach iterm [$net getITerms] {
+        set size [lsearch -exact $sizes [[[$iterm getInst] getMaster] getName]]
+        if {[$iterm isOutputSignal] && $size >= 0 && $size < [llength $sizes] - 1} {
+          dict set drivers [[$iterm getInst] getName] [lindex $sizes $size+1]
+        }
+      }
+    }
+  }
+  dict for {name master} $drivers {
+    [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+  }
+  puts [format "clocks: %d tree buffers sized up for pins over %.0f ps on the global routes" [dict size $drivers] $target]
+}
+
 set congestion_file [file join $flow_dir reports 8_congestion.rpt]
 clear_congestion $congestion_file
 global_route -allow_congestion -congestion_report_file $congestion_file
@@ -22,6 +49,9 @@ report_scenes 8_global_route {ss ff shift_ss shift_ff}
 # The design repair runs again after hold repair, whose buffers were seen to
 # drive twelve macro pins at 0.40 ns of slew.
 global_route -start_incremental
+if {$clock_pin_slew_target ne ""} {
+  size_up_clock_drivers $clock_pin_slew_target
+}
 repair_design
 repair_timing -setup -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_design

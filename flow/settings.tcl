@@ -146,9 +146,9 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # (leaf) or of the registers that launch into it (launch)
 set macro_clock_lead 55
 set macro_lead_reference leaf
-# 1: a plane macro's clock buffer beside its pin, fed by a repeater halfway
-# from the tap; 0: the buffer alone, halfway
-set macro_clock_repeater 0
+# a plane macro's clock buffer beside its pin, fed from the tap through
+# repeaters at most this far apart in um; empty: the buffer alone, halfway
+set macro_feed_distance ""
 set macro_lead_scene ss
 set clock_max_skew 20
 set clock_max_slew 55
@@ -180,6 +180,9 @@ set port_reference_after_parasitics 0
 # the global router keeps back less of each layer than the placer's estimate,
 # and nothing of M6, whose straps already take their tracks out of its capacity
 set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.1 M5 0.1 M6 0.0 M7 0.1}
+# a clock pin slew in ps on the global routes above which the tree buffer
+# that drives it is sized up; empty: none
+set clock_pin_slew_target ""
 
 # checks
 set utilization_ceiling 0.70

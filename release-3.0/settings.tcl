@@ -33,10 +33,11 @@ set macro_lead_reference launch
 # every clock pin must stay at 55 ps or less
 set clock_max_slew 45
 
-# clock tree: the plane macros' taps lie 40 to 100 um from their clock pins,
-# and one buffer halfway left 57 um of wire and 56 ps at a pin; a repeater
-# halfway and the buffer beside the pin split the way in two
-set macro_clock_repeater 1
+# clock tree: the plane macros' taps lie 70 to 100 um from their clock
+# pins. One buffer halfway left 57 um of wire and 56 ps at a macro's pin, and
+# a repeater halfway loaded a leaf net that fed three macros to 63.6 ps, so
+# the buffer sits beside the pin behind repeaters from the tap's driver
+set macro_feed_distance 30
 
 # global routing: the few edges that overflowed by a track lay on the M5
 # straps' via columns in the column lanes and at the south pins, each with
@@ -46,3 +47,11 @@ set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
 # floorplan: a spare group a unit at the median of its registers in this
 # release's own placement (make release-3.0-spare-table)
 set spare_table release-3.0/spares.tsv
+
+# routed ECO: the sign-off read hold at FF 1.1 and 1.6 ps worse than the
+# flow's extraction on the first layouts, so the repair keeps 6 ps plus 2
+set eco_hold_margin 8
+
+# routing: a tree buffer driving a pin over 45 ps at SS on the global routes
+# is sized up, since a routed leaf net of 14 loads over 33 um read 56.2 ps
+set clock_pin_slew_target 45
