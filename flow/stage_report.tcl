@@ -132,17 +132,26 @@ proc report_clock_tree {scenes} {
     }
   }
 
+  # every input pin of the tree, buffers and gates with the registers
+  set tree_pins {}
+  foreach port [clock_ports] {
+    foreach pin [get_fanout -from [get_ports $port]] {
+      if {![get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+        lappend tree_pins $pin
+      }
+    }
+  }
   foreach scene $scenes {
     set worst_slew 0.0
     set worst_pin ""
-    foreach pin [all_registers -clock_pins] {
+    foreach pin $tree_pins {
       set slew [get_property $pin slew_max]
       if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_pin [get_full_name $pin]
       }
     }
-    puts [format "clocks: %s worst clock-pin slew %.1f ps at %s" $scene $worst_slew $worst_pin]
+    puts [format "clocks: %s worst clock-pin slew %.1f ps at %s, over %d pins of the tree" $scene $worst_slew $worst_pin [llength $tree_pins]]
   }
   report_clock_skew
   report_clock_latency

@@ -41,7 +41,8 @@ set macro_feed_distance 30
 
 # global routing: the few edges that overflowed by a track lay on the M5
 # straps' via columns in the column lanes and at the south pins, each with
-# free tracks left, so M4 keeps back half the block's share there
+# free tracks left, so M4 keeps back 5% of its tracks over the whole block
+# where the block's settings keep 10%
 set route_layer_adjustments {M2 0.2 M3 0.2 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
 
 # floorplan: a spare group a unit at the median of its registers in this
