@@ -1,6 +1,9 @@
-"""Windows of 10 um that the sign-off's DRC draws checked, over the die and
-over the L that the abstract's OVERLAP rectangles give."""
+"""Windows that the sign-off's DRC draws checked, over the die and over the
+L that the abstract's OVERLAP rectangles give. The deck cuts each side of
+the die into the fewest windows of at most 10 um, 9.976 um on the 189.54 um
+die and 9.735 um on the 175.23 um die."""
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -23,10 +26,10 @@ def overlap_rectangles(lef):
     return rectangles, float(size.group(1)), float(size.group(2))
 
 
-def touches(window, rectangles):
+def touches(window, rectangles, window_um):
     column, row = window
-    x0, y0 = column * WINDOW_UM, row * WINDOW_UM
-    x1, y1 = x0 + WINDOW_UM, y0 + WINDOW_UM
+    x0, y0 = column * window_um, row * window_um
+    x1, y1 = x0 + window_um, y0 + window_um
     return any(x0 < right and left < x1 and y0 < top and bottom < y1 for left, bottom, right, top in rectangles)
 
 
@@ -37,16 +40,19 @@ def main():
     args = parser.parse_args()
 
     rectangles, width, height = overlap_rectangles(args.lef)
-    columns = int(-(-width // WINDOW_UM))
-    rows = int(-(-height // WINDOW_UM))
+    columns = math.ceil(width / WINDOW_UM)
+    rows = math.ceil(height / WINDOW_UM)
+    window_um = width / columns
+    if abs(height / rows - window_um) > 1e-6:
+        sys.exit(f"FAIL: the die {width} x {height} um has no square windows")
     die = {(column, row) for column in range(columns) for row in range(rows)}
-    block = {window for window in die if touches(window, rectangles)}
+    block = {window for window in die if touches(window, rectangles, window_um)}
 
     union = set()
     for folder in args.drc:
         if not list(Path(folder).glob("window*.gds")):
             sys.exit(f"FAIL: {folder} holds no window*.gds")
-        windows = set(checked_windows(folder))
+        windows = set(checked_windows(folder, window_um))
         if not windows <= die:
             sys.exit(f"FAIL: {folder} has windows outside the die: {sorted(windows - die)}")
         added = len(windows - union)

@@ -58,7 +58,7 @@ def windows_of(box, units):
             for row in range(int(y0 // WINDOW_UM), int(y1 // WINDOW_UM) + 1)}
 
 
-def checked_windows(folder):
+def checked_windows(folder, window_um=WINDOW_UM):
     found = {}
     for path in sorted(Path(folder).glob("window*.gds")):
         layout = pya.Layout()
@@ -82,9 +82,9 @@ def checked_windows(folder):
             raise SystemExit(f"{path} holds no shape")
 
         def nearest(low_end, high_start):
-            first = int(min(low_end, high_start) // WINDOW_UM) - 1
-            last = int(max(low_end, high_start) // WINDOW_UM) + 1
-            margins = {index: max(index * WINDOW_UM - low_end, high_start - (index + 1) * WINDOW_UM)
+            first = int(min(low_end, high_start) // window_um) - 1
+            last = int(max(low_end, high_start) // window_um) + 1
+            margins = {index: max(index * window_um - low_end, high_start - (index + 1) * window_um)
                        for index in range(first, last + 1)}
             best = min(margins.values())
             indexes = [index for index, margin in margins.items() if margin == best]
