@@ -52,7 +52,10 @@ def main():
     for folder in args.drc:
         if not list(Path(folder).glob("window*.gds")):
             sys.exit(f"FAIL: {folder} holds no window*.gds")
-        windows = set(checked_windows(folder, window_um))
+        unplaced = []
+        windows = set(checked_windows(folder, window_um, unplaced))
+        for name, shapes, window in unplaced:
+            print(f"unplaced: {folder}/{name} ({shapes} shapes) falls in window {window[0]},{window[1]} with a fuller one, and counts for nothing")
         if not windows <= die:
             sys.exit(f"FAIL: {folder} has windows outside the die: {sorted(windows - die)}")
         added = len(windows - union)

@@ -58,8 +58,9 @@ def windows_of(box, units):
             for row in range(int(y0 // WINDOW_UM), int(y1 // WINDOW_UM) + 1)}
 
 
-def checked_windows(folder, window_um=WINDOW_UM):
+def checked_windows(folder, window_um=WINDOW_UM, unplaced=None):
     found = {}
+    counts = {}
     for path in sorted(Path(folder).glob("window*.gds")):
         layout = pya.Layout()
         layout.read(str(path))
@@ -94,8 +95,18 @@ def checked_windows(folder, window_um=WINDOW_UM):
 
         window = (nearest(right, left), nearest(top_edge, bottom))
         if window in found:
-            raise SystemExit(f"{path} and {found[window]} both lie in window {window}")
+            # a window with few shapes, such as one along the notch, can be
+            # placed where a full one lies; the one with fewer shapes then
+            # counts for nothing, and the caller lists it
+            if unplaced is None:
+                raise SystemExit(f"{path} and {found[window]} both lie in window {window}")
+            if shapes > counts[window]:
+                unplaced.append((found[window], counts[window], window))
+            else:
+                unplaced.append((path.name, shapes, window))
+                continue
         found[window] = path.name
+        counts[window] = shapes
     if not found:
         raise SystemExit(f"no window GDS in {folder}")
     return found

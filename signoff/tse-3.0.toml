@@ -130,4 +130,4 @@ name = "abstract_pins"
 build = "python3 tests/faults/abstract_pins.py build/tse-3.0/handoff/tse.lef"
 command = "make release-3.0-check-abstract-pins"
 says = "out of order"
-needs = ["build/tse-3.0/handoff/tse.lef", "build/eco-1.2/handoff/tse.lef"]
+needs = ["build/tse-3.0/handoff/tse.lef", "build/tse-3.0/handoff/tse.def", "build/eco-1.2/handoff/tse.lef"]
