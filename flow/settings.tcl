@@ -187,6 +187,10 @@ set clock_pin_slew_target ""
 # checks
 set utilization_ceiling 0.70
 
+# pictures: the window east of the plane row whose cells the units picture
+# counts, in um
+set units_window {134.0 69.0 189.54 104.22}
+
 # a speed grade runs these stages with its own settings over the ones above
 set grade_settings [setting LAYOUT_GRADE ""]
 if {$grade_settings ne ""} {

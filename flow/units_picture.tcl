@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set def_file [setting UNITS_DEF [file join $flow_dir 9_eco.def]]
 set image_file [setting UNITS_PICTURE ""]
 set bin_size 10.0
-set window [setting UNITS_WINDOW {134.0 69.0 189.54 104.22}]
+set window [setting UNITS_WINDOW $units_window]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -340,7 +340,8 @@ dict for {group points} $spare_groups {
   puts [format "units: spare group %s of %d cells in (%.1f %.1f %.1f %.1f) um" $group [expr {[llength $points] / 2}] $x0 $y0 $x1 $y1]
 }
 
-set legend_x [expr {[um [$die xMax]] * (1.0 - $notch_width_share) + 3.0}]
+set notch_width [expr {$fixed_notch eq "" ? [um [$die xMax]] * $notch_width_share : [lindex $fixed_notch 0]}]
+set legend_x [expr {[um [$die xMax]] - $notch_width + 3.0}]
 set legend_y [expr {[um [$die yMax]] - 8.0}]
 foreach {unit patterns group color label} $units {
   add_label -position [list $legend_x $legend_y] -anchor "left center" -color $color -size 11 "\u2588\u2588"

@@ -56,3 +56,6 @@ set eco_hold_margin 8
 # routing: a tree buffer driving a pin over 45 ps at SS on the global routes
 # is sized up, since a routed leaf net of 14 loads over 33 um read 56.2 ps
 set clock_pin_slew_target 45
+
+# pictures: the window east of the plane row, as release 2.0's
+set units_window {133.4 54.7 175.23 89.91}
