@@ -75,3 +75,29 @@ tse-2.0,setup_slack_ns,0.03638
 tse-2.0,synth_cells,52511
 tse-2.0,timed_endpoints,64820
 tse-2.0,wire_length_um,499842
+tse-3.0,bench_cu16_cycles,1049
+tse-3.0,bench_cu16_latency,2034
+tse-3.0,bench_cu32_cycles,8217
+tse-3.0,bench_cu32_latency,12089
+tse-3.0,bench_cu8_cycles,609
+tse-3.0,bench_cu8_latency,740
+tse-3.0,bench_lanes,12
+tse-3.0,bench_mixed_cycles,3273.15
+tse-3.0,cell_area_um2,10712.4
+tse-3.0,core_area_um2,30705.6
+tse-3.0,core_power_mw,15.8338
+tse-3.0,cu16_lane_cycles,12588
+tse-3.0,cu16_latency_lane_cycles,23928
+tse-3.0,cu32_lane_cycles,98604
+tse-3.0,cu32_latency_lane_cycles,144588
+tse-3.0,die_area_um2,30705.6
+tse-3.0,excepted_endpoints,312
+tse-3.0,exceptions,10
+tse-3.0,hold_slack_ns,0.006484
+tse-3.0,max_delays_ns,0.889
+tse-3.0,period_ns,0.889
+tse-3.0,power_mw,69.0891
+tse-3.0,setup_slack_ns,0.027703
+tse-3.0,synth_cells,52511
+tse-3.0,timed_endpoints,64820
+tse-3.0,wire_length_um,512873
