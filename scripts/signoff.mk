@@ -60,6 +60,8 @@ endef
 .PHONY: own-checks check-scan-shift check-xprop check-slots check-slvt-util check-handoff check-notch check-equiv-final
 
 OWN_CHECKS := check-scan-shift check-xprop check-slots check-slvt-util check-handoff check-equiv-final
+# the floorplan's utilization target that the SLVT check prints beside its figure
+UTILIZATION_TARGET ?= 0.54
 TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 # each check in a make of its own, so that a failure stops none of the others
@@ -111,7 +113,7 @@ check-slots:
 check-slvt-util:
 	@mkdir -p $(CHECK_DIR)
 	@echo "slvt-util: $(CHECK_DB)"
-	@CHECK_DB=$(CHECK_DB) $(RUN_LAYOUT) 4 scripts/slvt_util.tcl > $(CHECK_DIR)/slvt_util.log 2>&1; status=$$?; \
+	@CHECK_DB=$(CHECK_DB) UTILIZATION_TARGET=$(UTILIZATION_TARGET) $(RUN_LAYOUT) 4 scripts/slvt_util.tcl > $(CHECK_DIR)/slvt_util.log 2>&1; status=$$?; \
 	  grep -E '^(cells|area|utilization|pass|FAIL):' $(CHECK_DIR)/slvt_util.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^pass: SLVT share' $(CHECK_DIR)/slvt_util.log; then \
 	    echo "FAIL: SLVT share and utilization of $(CHECK_DB), log in $(CHECK_DIR)/slvt_util.log"; exit 1; \

@@ -1,5 +1,5 @@
 set slvt_limit 0.25
-set utilization_target 0.54
+set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 0.54}]
 
 proc fail {message} {
   puts "FAIL: $message"
