@@ -9,11 +9,13 @@ come from a review of the budgets of the 1,200 MHz grade, in which the worst
 path of each class was timed again from the routed block of release 1.2 at
 889 and 833 ps. Rows 26 to 32 come from a review of the power plan of
 release 2.0, whose largest measures were worked through against the power
-report and the routed blocks of releases 1.2 and 2.0. Every row below gives
-the failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
-"Open" in the last column means that the covering test or run has not been
-run yet on the design as it stands.
+report and the routed blocks of releases 1.2 and 2.0. Rows 33 to 41 come
+from a review of release 3.0's outline plan, worked through against its
+first full layout with the spare groups (run i of runs/018) and release
+2.0's. Every row below gives the failing
+case, its severity, the fix or the reason for none, and the test or run
+that covers it. "Open" in the last column means that the covering test or
+run has not been run yet on the design as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -343,3 +345,161 @@ run yet on the design as it stands.
        bench, saw every enable defined by the third edge after the reset
      - ``check-xprop`` and ``check-scan-shift`` on release 2.0 (runs/017);
        ``make release-2.0-hold-report``
+   * - 33
+     - The outline was worked again from release 2.0's synthesis.
+       15,702.1 um2 at 65% around the notch of 6,468.6 um2 gives
+       W = 175.002 um, rounded up to 649 rows (175.230 um, 3,245 sites), a
+       bounding box of 30,705.5 um2, 294.5 um2 inside the limit, and an L of
+       24,236.9 um2 at 64.79%. With the halos clipped at the die's edges the
+       free area outside the macros is 17,756 um2, not 17,647 (22,965 in
+       release 2.0), and the cells with scan flops take 56.2% of it (43.4%).
+       In the routed block the cells, taps, spares, tree and hold buffers
+       fill 61.2% of the 17,689 um2 of rows (47.3%), and the utilization
+       over the L is 67.9% (55.8%), 2.1 points under the own check's
+       ceiling of 70%.
+     - minor
+     - the specification's free area and density are corrected. About
+       520 um2 of cells remain below the ceiling, which a later change must
+       count
+     - the layout run of release 3.0 (runs/018) and
+       ``make release-3.0-check-l-utilization``
+   * - 34
+     - The routed block's 161 signal pins keep release 2.0's order, edges
+       and layers, none lies on the notch's edges, and the M9 supply pins
+       under the notch end 1 um below it. The 67 ``res_`` pins are 0.432 to
+       0.480 um apart on M4, 9.8 tracks a pin (10.6 in release 2.0). The 66
+       ``dec_`` pins are 0.864 to 1.152 um apart on M5 with 21.0 tracks a
+       pin, of which 18.2 are clear of the straps (19.8), since each VDD and
+       VSS pair of 0.12 um straps closes about 12 of every 90 tracks. The
+       clock, reset and scan pins have 19.5 clear tracks a pin (20.8).
+     - none
+     - none needed
+     - ``make release-3.0-check-abstract-pins`` on the layout run of
+       release 3.0 (runs/018)
+   * - 35
+     - The row lanes' slot box (42.454 to 97.414 um by 97.91 to 169.23 um)
+       lies in the arm 2 um from the residual macros' halo and from the
+       notch line, and the column lanes' box (9.02 to 130.334 um by 10.0 to
+       40.904 um) 6 um below the plane macros' halos. All 2,256 slot
+       registers, 1,452 in the row lanes and 804 in the column lanes, are
+       fixed, and the routed DEF has each at 0.000 um from its slot, as the
+       ECO's slot report says. A box holds one to three registers, not
+       three. Of the 1,056 row boxes 852 hold an accumulator bit alone, and
+       the column boxes stack theirs in three rows.
+     - minor
+     - the specification's description of the boxes is corrected
+     - ``make release-3.0-check-slots`` on the layout run of release 3.0
+       (runs/018)
+   * - 36
+     - The routed block was timed again by class on the flow's extraction,
+       setup at SS and hold at FF, and so was release 2.0's. Writes into
+       the plane macros have +332.7 to +400.5 ps (+327.1 to +435.2 ps in
+       release 2.0), the worst into the chip enable of ``u_plane_c1`` from
+       ``u_row.u_transposer.pw_set``. Reads out of them have +589.9 to
+       +634.7 ps (+599.8 to +633.8 ps), not over 600 ps. Plane c1 lies under
+       the notch and b1 reaches 9.2 um under it, but a1 does not. The row
+       lanes reach the transposer with +493.2 ps (+497.1 ps). The ``dec_``
+       outputs have +179.8 ps at SS and +18.6 ps of hold at FF (+197.4 and
+       +21.6 ps), and ``dec_ready`` has +93.7 ps (+68.7 ps). The block's
+       worst setup is +30.4 ps and its worst hold +7.1 ps (+27.8 and
+       +7.1 ps).
+     - minor
+     - the slack figures and the planes under the notch are corrected in
+       the specification
+     - the layout run of release 3.0 (runs/018) and the sign-off's slack
+       check on release 3.0 (runs/019)
+   * - 37
+     - The residual port paths into ``u_res_buf0`` lost 28.8 ps, down to
+       +45.8 ps at SS (+74.6 ps in release 2.0), the least slack of any port
+       class. The worst path, from ``res_data[27]``, passes six hold buffers
+       where release 2.0's passed four, and its delay from the port to the
+       macro grew by 32.5 ps. The residual macros lead their 21 launching
+       registers by 2.2 and 3.4 ps at SS, as planned, but trail the mean of
+       all registers, from which the port delays count, by 7.6 to 9.0 ps at
+       SS and FF (1.8 to 3.3 ps), so hold on the port paths needs more
+       delay. Their data, address and enable pins carry 189 hold buffers
+       (158).
+     - minor
+     - none needed at 889 ps. A change that needs the slack taps the
+       residual macros nearer the register mean
+     - the sign-off's slack check on release 3.0 (runs/019) and
+       ``make release-3.0-hold-report``
+   * - 38
+     - The placement's routing estimate overflows on 24 gcell edges by 24
+       tracks (4 in release 2.0), with the top 5% of edges at 0.877 and
+       0.876 of the target (0.839 and 0.829). Eleven of the edges lie on or
+       beside the M5 strap pairs, four at the clock and scan pins (x = 91.2
+       to 92.3 um) and seven in the column lanes. Four lie over
+       ``u_plane_b1`` at the notch's inner corner, where 2 to 5 tracks are
+       left, eight in the row lanes and one east of ``u_plane_c1``. The
+       route stage's global routes have no overflow before or after repair.
+       Detailed routing ends clean after 95 violations at
+       the fifth iteration and a second pass (67, then none, in release
+       2.0). The wire is 513,424 um, 2.7% more than release 2.0's 499,841 um
+       in an L 17.7% smaller. On the tree database of a later run, global
+       routing overflowed by one track at (82.65, 29.64) um, on a VSS strap
+       in the column lanes, with M4 keeping back 10% of its tracks, and not
+       at all with 5%. That reserve is cut over the whole layer, not at the
+       hot spots as the release's settings say.
+     - minor
+     - the settings' comment is to say that M4 keeps back 5% of its tracks
+       over the whole block. The margin is one track, so a denser change is
+       routed again before it is accepted
+     - the layout run of release 3.0 (runs/018)
+   * - 39
+     - The sign-off's power and drop checks were run on the layout alone
+       (``--only power,ir``, two cores). The workload draws 69.05 mW,
+       15.79 mW outside the macros, within 16.3 mW but 0.81 mW above release
+       2.0's 14.99 mW. The clock network takes 4.23 mW against 3.64 mW, with
+       1,790 tree buffers against 1,175. The static drop is 0.87% on VSS
+       (6.12 mV) and 0.70% on VDD (4.87 mV), against the plan's estimate of
+       about 0.7% and release 2.0's 0.58%. Both worst points are at the
+       BUFx12f that clocks ``u_plane_b1``, at (110.3, 89.4) um in the top
+       row under the notch line, where the M9 straps under the notch end
+       1 um below. A scaling by power density cannot see such a spot.
+     - minor
+     - the specification gives the measured power and drop, which keeps
+       2.1 points of margin
+     - the sign-off's power and ir checks on release 3.0 (runs/019)
+   * - 40
+     - The plan taps each plane macro's clock until it leads its launching
+       registers by at least 55 ps at SS, but the flow takes the tap nearest
+       55 ps, and the taps on a branch lie 17 to 46 ps apart. On the
+       placement a0, b0 and c1 lead by 74.5 to 78.2 ps and a1, b1 and c0 by
+       30.4 to 35.3 ps. After routing they lead by 75.1 to 76.5 and 30.7 to
+       35.7 ps at SS, and by 43.5 to 44.5 and 16.5 to 20.2 ps at FF, 54 to
+       59% of the lead at SS. The plane macros' inputs hold with +8.0 to
+       +38.4 ps at FF without a hold buffer, where release 2.0 had 228 on 59
+       plane data pins. The block has 748 hold buffers against 903: none on
+       plane macro pins (228), 189 on residual macro pins (158), 34 on other
+       mixed ends (5), 103 on port registers (161), 347 between registers
+       (273) and 75 on scan hops (78).
+     - minor
+     - the specification states the nearest tap and the leads measured.
+       The macros that lead by 31 to 36 ps still hold without buffers. In
+       the final layout (run k), with each tap feeding repeaters from beside
+       its driver, the leads are 55.1 to 70.0 ps at SS and 32.6 to 41.0 ps
+       at FF
+     - the layout run of release 3.0 (runs/018) and
+       ``make release-3.0-hold-report``
+   * - 41
+     - The project's clock slew check at 55 ps, run on the layout's SS
+       views, fails in both modes. 15 of the 17,816 clock pins read over
+       55 ps, the worst 63.6 ps at the input of ``clkbuf_leaf_56_clk``. All
+       but one hang on ``clknet_leaf_18_clk``, a leaf net of 14 loads that
+       also takes the taps of ``u_plane_a1``, ``u_plane_b1`` and
+       ``u_plane_c0``: their repeaters read 61.4 to 62.5 ps, five leaf
+       buffers up to 63.6 ps and six transposer clock gates 56.1 to
+       57.6 ps. Six pins exceed 60 ps as well. The register clock pins
+       stay at 42.6 ps or less, and the stage reports print only those, so
+       the flow's logs did not show it. Leaves built to 45 ps on the
+       placement's estimate do not bound a leaf net that macro taps join
+       afterwards.
+     - serious
+     - each tap now feeds a chain of repeaters from beside its driver, at
+       most 30 um apart, and the route stage sizes up a tree buffer that
+       drives a pin over 45 ps at SS on the global routes. In the final
+       layout (run k) every pin of the tree reads 52.5 ps or less at SS. The
+       stage reports give the worst slew over every pin of the tree
+     - ``make release-3.0-check-clock-slew`` on the final layout of release
+       3.0 (runs/018) and the sign-off's clocks check (runs/019)

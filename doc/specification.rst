@@ -1149,3 +1149,144 @@ registers behind them hold nothing defined then either, and are read only
 behind valid flags, so the four-state check judges the decision that
 follows. The equivalence checks compare the release's netlist with its own
 RTL, and the bench of release 1.2 judges the ports unchanged.
+
+Outline of release 3.0
+======================
+
+Release 3.0 has the function, netlist, pins, budgets and power of release
+2.0 in a smaller L, at most 31,000 um2 including the notch. The top takes a
+new outline, new pin positions and new views. The notch keeps the reference
+cache's own size, 75.816 x 85.320 um, at the northeast corner, and the die
+stays square.
+
+Area
+----
+
+The L is sized by the formula of the outline above at 65% utilization, from
+release 2.0's synthesis: 8,825.7 um2 of cells with 15,763 flops, 1,149.1 um2
+more for the scan flops, 109.4 um2 for 1,500 hold buffers and 5,617.9 um2
+for the macros, 15,702.1 um2 in all. With a fixed notch of area N the L has
+``W**2 - N``, so ``W = sqrt(15,702.1 / 0.65 + 6,468.6) = 175.002 um``. W is
+rounded up to the row grid, 649 rows of 0.27 um, which also lies on the
+0.054 um site grid.
+
+.. list-table:: Outline against release 2.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - Die (bounding box)
+     - 189.540 um square, 35,925.4 um2
+     - 175.230 um square, 30,705.5 um2
+   * - Notch, northeast corner
+     - 75.816 x 85.320 um at (113.724, 104.220)
+     - 75.816 x 85.320 um at (99.414, 89.910)
+   * - L core
+     - 29,456.8 um2
+     - 24,236.9 um2
+   * - Utilization by the formula
+     - 53.3%
+     - 64.8%
+   * - Arm west of the notch
+     - 113.724 x 85.320 um
+     - 99.414 x 85.320 um
+   * - Bar under the notch line
+     - 189.540 x 104.220 um
+     - 175.230 x 89.910 um
+   * - Free area outside the macros and their 1 um halos, within the die
+     - 22,965 um2
+     - 17,756 um2
+   * - Standard-cell density there, with scan flops
+     - 43.4%
+     - 56.2%
+
+The die is 294.5 um2 inside the limit. The largest die on the row grid
+within it is 176.040 um square, so the formula's area may grow by 237 um2
+before 65% no longer fits.
+
+Macros and units
+----------------
+
+The regions of the floorplan above stay as they are, scaled to the new
+die. The residual macros sit side by side at the arm's west edge with their
+tops at the die's north edge, next to the ``res_`` pins below them. The
+six plane macros stay in one row of 125.3 um whose tops lie on the notch
+line, from 7.0 um off the west edge to 132.3 um, so that the row engine in
+the arm writes them from the north and the column engine under them reads
+them from the south. Plane c1 lies wholly under the notch and b1 reaches
+9.2 um under it, so the row ends 32.9 um past the notch line. The row
+engine's writes to them and the transposer's reads from them run along the
+notch's south edge. The macro reads have 218 ps of access in their view. On
+the first full layout the paths into the plane macros had 333 to 401 ps of
+setup slack at SS and the paths out of them 590 to 635 ps.
+
+The lane slots keep their rules. The row lanes fill the arm from the
+residual macros' east halo to the notch line, 55.0 x 71.3 um, so each of
+the 12 lanes has a column 4.58 um wide (5.77 um in release 2.0) for its 88
+bit rows of 0.81 um. The column lanes under the planes have 121.3 x 30.9
+um, so each of the 27 bit columns has 12 boxes 4.49 x 2.58 um (3.77 um
+high in release 2.0). A box holds one to three registers, since every bit
+has an accumulator register but only the low bits have product and result
+registers. A row lane's box has them in one or two rows, and a column
+lane's box stacks them in three.
+
+Pins
+----
+
+The pin groups keep their order, layers and shares of the die's edge. The
+67 ``res_`` pins on M4 take 98.1 to 129.7 um of the west edge, 0.47 um
+apart, below the residual macros. On the south edge, on M5, the five ring
+pins take 17.5 to 63.1 um, the 23 clock, reset and scan pins 70.1 to 94.6
+um, and the 66 ``dec_`` pins 101.6 to 168.2 um, 1.0 um apart. A ``res_``
+pin has 9.8 M4 tracks of the edge, and a south pin over 20 M5 tracks, less
+those under the M5 straps, which the pins avoid. No span reaches the
+notch's edges.
+
+Grid, drop and clock
+--------------------
+
+The grid keeps its layers, widths and pitches, and the supply pins stay on
+the M9 straps. Scaled by the power density, release 2.0's static drop of
+0.58% gave an estimate of about 0.7%. On the final layout the core draws
+15.83 mW outside the macros on the workload, 0.85 mW more than release 2.0,
+0.64 mW of it in the clock tree's trunk and branches, in an L 17.7%
+smaller. The sign-off's drop check reads 0.70% on VDD and 0.87% on VSS,
+against the limit of 3%, both worst at the clock buffer of ``u_plane_b1``
+in the top row under the notch line, where the M9 straps that reach the
+notch end (runs/019).
+
+The clock trunk keeps release 2.0's options (BUFx12f, wires cut at 60 um).
+Each plane macro's clock buffer sits beside the macro's clock pin and is fed
+from a tap on its branch through repeaters placed from beside the tap's
+driver, at most 30 um apart, so that the feed adds no long wire to the
+tap's net. The tap is the point of the branch whose lead at SS over the
+mean of the registers that launch into the macro, timed on the placement,
+comes nearest 55 ps. The points lie 17 to 46 ps apart. The macro's inputs
+need 50 ps of hold at every corner, and about 60% of the lead remains at
+FF, which with the registers' clock-to-output covers the hold, so no plane
+macro pin takes a hold buffer. The write paths into the macros have over
+300 ps of setup slack at SS and the reads over 580 ps, so the lead costs no
+setup that matters. On the final layout the leads are 55.1 to 70.0 ps at SS
+and 32.6 to 41.0 ps at FF (runs/018). The residual macros are written from
+the ports and stay with their registers.
+
+Every pin of the tree must read 55 ps or less at SS, 5 ps inside the limit.
+The tree's leaves are built to 45 ps on the placement's estimate, and the
+route stage sizes up a tree buffer that drives a pin over 45 ps at SS on
+the global routes, since a routed leaf net of 14 loads over 33 um read
+56.2 ps. On the first full layout, whose macro feeds were a single repeater
+halfway, 15 pins of the tree read over 55 ps, up to 63.6 ps, all but one on
+a leaf net that also took the feeds of three macros.
+
+The ECO keeps 8 ps of hold margin on the extracted wires, the 6 ps kept for
+a top plus the largest gap seen between the flow's extraction and the
+sign-off on three layouts of the release, 1.6 ps (runs/018).
+
+Spare cells
+-----------
+
+Eight spare groups, one a unit, are placed at the median of the unit's
+registers in release 3.0's own placement, as release 1.1 placed its groups
+on release 1.0. Each group has a tie cell, two scan flops and two each of
+NAND2, NOR2, INV and BUF, and one AOI22.
