@@ -496,6 +496,45 @@ clock slew check failed on the clean database, with 17 clock gate pins over
 60 ps at SS, so the sign-off could not judge the fault of the weak clock
 buffer (runs/016).
 
+Checks of release 3.0
+---------------------
+
+Release 3.0 runs release 2.0's nine checks on its own folder (``make
+own-checks-3.0``, each also a target with the prefix ``release-3.0-``),
+with three changes, and adds a tenth.
+
+* ``check-clock-slew`` holds every pin of the tree to 55 ps, 5 ps inside the
+  sign-off's limit (``CLOCK_SLEW_LIMIT_PS``, 60 ps for the other releases).
+* ``check-abstract-pins`` judges the abstract in its own outline
+  (``scripts/lef_pins.py --outline W H --notch W H``). The SIZE must be the
+  outline of the handoff DEF's die. Each signal pin must keep release
+  1.2's name, direction, use, edge and layer, the pins on each edge must
+  keep release 1.2's order along it, and none may touch the notch. The
+  supply pins must be on M9. The order of the pins in the file is still
+  compared, which the fault of the swapped pins needs.
+* ``check-l-utilization`` (``scripts/l_utilization.tcl``) reads the
+  floorplan and the final database in a session each. At the floorplan
+  the formula's utilization (the netlist's cells, the scan flops' increase,
+  the hold buffers' allowance and the macros over the L) must lie within
+  one point below the settings' target and equal the floorplan log's
+  figure. After routing the cells and macros over the L, taps and tie cells
+  counted and fillers left out, must be at most the ceiling of 70%. The
+  notch of the settings must be the database's notch blockage.
+
+Each new form was seen to fail on bad input before it was used: two pins
+swapped, a pin moved to another edge, a wrong SIZE, a pin on the notch, a
+supply pin on M8, a wrong outline and a missing DEF for the pins; a limit
+below the measured slew and a limit that is not a number for the slew; a
+missing database, an unreadable floorplan log, targets of 64% and 66%, a
+ceiling of 67% and release 2.0's settings for the utilization. On release
+2.0's views the default forms print what they printed before. On release
+3.0's first full layout the clock slew check failed at 55 ps, with 15 pins
+over it (runs/018), and passed on the final layout.
+
+The configuration plants release 2.0's 13 faults in release 3.0's build.
+Those of the RTL patch the source and netlist that release 3.0 shares with
+release 2.0, and the weak clock buffer is caught at 55 ps.
+
 Inputs
 ======
 

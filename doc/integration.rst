@@ -246,6 +246,103 @@ figures count each macro with its view's 3.16 mW and the specification's
 3.5 mW. The macro clocks are not gated, so the macros' figure is release
 1.2's.
 
+
+Release 3.0
+===========
+
+Release 3.0 (``doc/release-3.0.rst``) is release 2.0's netlist, constraints
+and power at 889 ps in a smaller L. ``make release-3.0-handoff`` writes its
+views to ``build/tse-3.0/handoff/`` under the same names as the block's. It
+is not a drop-in for release 2.0: the top takes a new outline, new pin and
+supply-pin positions and every view.
+
+.. list-table:: What a top changes for release 3.0
+   :header-rows: 1
+
+   * - Item
+     - Release 2.0
+     - Release 3.0
+   * - Die, the bounding box of the L
+     - 189.54 um square
+     - 175.23 um square
+   * - Notch at the northeast corner
+     - 75.816 x 85.320 um from (113.724, 104.220)
+     - 75.816 x 85.320 um from (99.414, 89.910)
+   * - ``res_`` pins on M4, west edge
+     - 106.1 to 140.3 um
+     - 98.1 to 129.7 um
+   * - Ring pins on M5, south edge
+     - 19.0 to 68.2 um
+     - 17.5 to 63.1 um
+   * - Clock, reset and scan pins on M5, south edge
+     - 75.8 to 102.4 um
+     - 70.1 to 94.6 um
+   * - ``dec_`` pins on M5, south edge
+     - 109.9 to 182.0 um
+     - 101.6 to 168.2 um
+   * - Supply pins
+     - the M9 straps, 10.8 um apart
+     - the same straps and pitch over the smaller die; those that reach the
+       notch end 1 um below it
+
+The pin names, their order along each edge, their layers and edges, the
+constraints, the port budgets and the ring clock are release 2.0's, and
+``check-abstract-pins`` holds the abstract to release 1.2's order and
+edges in its own outline. The timing views were written one corner a
+session from an SDC without the driving cell.
+
+.. list-table:: Figures of release 3.0 (runs/019) beside release 2.0 (runs/017)
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - Die area, one block
+     - 35,925.4 um2
+     - 30,705.6 um2
+   * - Die area, sixteen blocks
+     - 574,806 um2
+     - 491,290 um2
+   * - Setup at SS, ``func``
+     - +36.4 ps
+     - +27.7 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +6.2 ps
+     - +6.48 ps
+   * - Mean clock arrival at the ``clk`` port registers at SS
+       (``check-port-registers``)
+     - 276.1 ps
+     - 287.4 ps
+   * - Cells, taps and fill aside
+     - 57,730
+     - 58,391
+   * - Power at TT on the workload, one block
+     - 68.25 mW
+     - 69.09 mW
+   * - Power outside the macros, one block
+     - 14.99 mW
+     - 15.83 mW
+   * - Power for sixteen blocks
+     - 1,092 mW
+     - 1,105 mW
+   * - Power outside the macros, sixteen blocks
+     - 240 mW
+     - 253 mW
+   * - Static drop
+     - 0.58% on VDD (4.04 mV)
+     - 0.70% on VDD (4.87 mV), 0.87% on VSS (6.11 mV)
+
+The clock reaches release 3.0's port registers about 11 ps later at SS than
+release 2.0's, so a top that balanced its tree to release 2.0 balances it
+again to release 3.0's timing views. Hold at FF inside the block is
++6.48 ps, which covers the 4 to 6 ps by which flat timing at a top was seen
+to read a block's hold worse. The plane macros' clocks lead the registers
+that launch into them by 55.1 to 70.0 ps at SS and 32.6 to 41.0 ps at FF,
+and the residual macros' clocks stay with their registers. The static drop
+is worst at the clock buffer of ``u_plane_b1`` in the top row under the
+notch line, where the M9 straps that reach the notch end. The power figures count each macro with its
+view's 3.16 mW and the specification's 3.5 mW.
+
 Views
 =====
 
@@ -415,6 +512,19 @@ macros hang higher up their branch, on the first net that the clock reaches
 setup slack and their outputs over 500 ps (runs/004). After routing they
 are clocked 50 to 56 ps ahead of the register mean at SS and 25 to 32 ps
 ahead at FF (flow report).
+
+The macros' clock arrival differs by release. Releases 1.0 to 1.2 and the
+grade use the rule above. Release 2.0 uses it on the grade's trunk. Its
+plane macros lead the mean of the registers that launch into them by 40.8
+to 47.5 ps at SS and 19.9 to 27.3 ps at FF on the flow's extraction, but the
+transposer's data registers for ``u_plane_c1`` are clocked about 19 ps
+before that macro at FF, and 224 of the 381 hold buffers on macro data pins
+serve them (runs/017 for the buffers, runs/019 for the leads). Release 3.0 taps each plane macro's clock where its
+lead on the mean of its launching registers comes nearest 55 ps at SS, and
+feeds it through repeaters to a buffer beside the pin. Its plane macros
+lead by 55.1 to 70.0 ps at SS and 32.6 to 41.0 ps at FF, and none of their
+pins takes a hold buffer (runs/018). In every release the residual macros
+stay with their registers.
 
 .. list-table::
    :header-rows: 1

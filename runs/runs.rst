@@ -245,3 +245,32 @@ means the stage did not reach that figure. Each row names its record.
      - -
      - 20 draws beside the default, all pass; 255 of 361 windows
      - -
+   * - 018 release 3.0's first routed layout (run b)
+     - ba88217, with the settings of run b in runs/018
+     - routed ECO
+     - +29.9 (flow)
+     - 0
+     - +7.1 at FF (flow)
+     - 0
+     - 0 router
+     - 30,705.5 um2 die; 57,975 cells; 75 hold buffers on plane macros
+   * - 018 release 3.0 with the spare groups (run i)
+     - 11fe130
+     - routed ECO; sign-off slack, power and ir
+     - +40.7 (sign-off)
+     - 0
+     - +5.79 at FF (sign-off)
+     - 0
+     - 0 router
+     - 58,352 cells; 15.79 mW outside the macros; clock slew own check
+       fails at 55 ps (63.6 ps)
+   * - 018 release 3.0's final layout (run k), first record run
+     - 1b65faa
+     - whole sign-off with ``--record``
+     - +27.7 (sign-off)
+     - 0
+     - +6.48 at FF (sign-off)
+     - 0
+     - 0 router; default draw passes
+     - 58,391 cells, 10,712 um2; 15.83 mW outside the macros; faults
+       check fails, the abstract's outline missing from the fault's copy
