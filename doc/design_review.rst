@@ -349,7 +349,7 @@ run has not been run yet on the design as it stands.
      - The outline was worked again from release 2.0's synthesis.
        15,702.1 um2 at 65% around the notch of 6,468.6 um2 gives
        W = 175.002 um, rounded up to 649 rows (175.230 um, 3,245 sites), a
-       bounding box of 30,705.5 um2, 294.5 um2 inside the limit, and an L of
+       bounding box of 30,705.6 um2, 294.4 um2 inside the limit, and an L of
        24,236.9 um2 at 64.79%. With the halos clipped at the die's edges the
        free area outside the macros is 17,756 um2, not 17,647 (22,965 in
        release 2.0), and the cells with scan flops take 56.2% of it (43.4%).

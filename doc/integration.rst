@@ -302,7 +302,7 @@ session from an SDC without the driving cell.
      - 30,705.6 um2
    * - Die area, sixteen blocks
      - 574,806 um2
-     - 491,290 um2
+     - 491,289 um2
    * - Setup at SS, ``func``
      - +36.4 ps
      - +27.7 ps

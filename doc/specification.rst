@@ -1178,7 +1178,7 @@ rounded up to the row grid, 649 rows of 0.27 um, which also lies on the
      - Release 3.0
    * - Die (bounding box)
      - 189.540 um square, 35,925.4 um2
-     - 175.230 um square, 30,705.5 um2
+     - 175.230 um square, 30,705.6 um2
    * - Notch, northeast corner
      - 75.816 x 85.320 um at (113.724, 104.220)
      - 75.816 x 85.320 um at (99.414, 89.910)
@@ -1201,7 +1201,7 @@ rounded up to the row grid, 649 rows of 0.27 um, which also lies on the
      - 43.4%
      - 56.2%
 
-The die is 294.5 um2 inside the limit. The largest die on the row grid
+The die is 294.4 um2 inside the limit. The largest die on the row grid
 within it is 176.040 um square, so the formula's area may grow by 237 um2
 before 65% no longer fits.
 

@@ -14,7 +14,7 @@ of release 3.0. The floorplan stage sized the die from the netlist at 65%:
     slots: row 12 lanes, 88 bits, 3 registers a bit, boxes 4.58 x 0.81 um
     slots: column 12 lanes, 27 bits, 3 registers a bit, boxes 4.49 x 2.58 um
 
-The bounding box is 30,705.5 um2. Every run below is the whole layout,
+The bounding box is 30,705.6 um2. Every run below is the whole layout,
 ``make release-3.0-eco`` at four threads, about four minutes from the
 floorplan to the routed ECO. Each fixed what the one before it showed.
 

@@ -253,7 +253,7 @@ means the stage did not reach that figure. Each row names its record.
      - +7.1 at FF (flow)
      - 0
      - 0 router
-     - 30,705.5 um2 die; 57,975 cells; 75 hold buffers on plane macros
+     - 30,705.6 um2 die; 57,975 cells; 75 hold buffers on plane macros
    * - 018 release 3.0 with the spare groups (run i)
      - 11fe130
      - routed ECO; sign-off slack, power and ir
