@@ -120,7 +120,7 @@ What the density cost
      - 10,689 um2
      - 10,712 um2
    * - Wire length
-     - 499,841 um
+     - 499,842 um
      - 512,870 um
    * - Clock tree cells of ``clk``
      - 1,398
@@ -139,12 +139,13 @@ What the density cost
      - 0.70% on VDD (4.87 mV), 0.87% on VSS (6.11 mV)
 
 The L is 17.7% smaller and the wire 2.6% longer. Setup lost 8.7 ps, and
-the residual ports lost most: their worst path into ``u_res_buf0`` has
+the residual ports lost more: their worst path into ``u_res_buf0`` has
 +45.8 ps at SS on the flow's extraction of the first full layout, where
 release 2.0's had +74.6 ps (design review, row 37). The plane macros need
 no hold buffer, since their clocks lead their launching registers by 55.1
-to 70.0 ps at SS and 32.6 to 41.0 ps at FF, where release 2.0 clocked them
-about 19 ps after. The hold buffers between registers rose from 273 to
+to 70.0 ps at SS and 32.6 to 41.0 ps at FF. Release 2.0 put 224 hold
+buffers on the data pins of ``u_plane_c1``, whose data registers it clocked
+about 19 ps before that macro at FF. The hold buffers between registers rose from 273 to
 671, with the ECO's margin of 8 ps against 7 and a denser placement.
 
 Power by part
