@@ -274,3 +274,31 @@ means the stage did not reach that figure. Each row names its record.
      - 0 router; default draw passes
      - 58,391 cells, 10,712 um2; 15.83 mW outside the macros; faults
        check fails, the abstract's outline missing from the fault's copy
+   * - 019 release 3.0's second record run
+     - 4cf925c
+     - whole sign-off with ``--record``
+     - +27.7 (sign-off)
+     - 0
+     - +6.48 at FF (sign-off)
+     - 0
+     - 0 router; default draw passes
+     - the same figures; faults check fails on a full disk
+   * - 019 release 3.0's release runs from clean clones
+     - 4cf925c, a9fb3ef
+     - whole sign-off, release bars, own checks
+     - +27.7 (sign-off)
+     - 0
+     - +6.48 at FF
+     - 0
+     - 0 router; deck passes
+     - the first fails ``record`` (no row committed yet); the second
+       SIGNOFF PASS, 30 checks, 13 of 13 faults, ten own checks
+   * - 019 DRC draws of release 3.0
+     - 1b65faa to a9fb3ef, the final GDS
+     - ``--only drc`` with 16 other seeds
+     - -
+     - -
+     - -
+     - -
+     - all pass; 232 of the 268 windows that touch the block
+     - -

@@ -23,7 +23,7 @@ The 1,200 MHz grade (`doc/grade-1200.rst`) lays out release 1.2's function anew 
 
 Release 2.0 (`doc/release-2.0.rst`) is the lower-power revision of the 889 ps block: release 1.2's function with clock gates that stop idle pipeline and accumulator registers (specification, section Power of release 2.0), laid out anew at 889 ps in release 1.2's outline, signal pins, pin order and M9 supply pins, with the grade's clock trunk. Its RTL patches, settings and period and budget file are in `release-2.0/`, and its configuration is `signoff/tse-2.0.toml`. `make signoff-2.0` and `make release-2.0` build it in `build/tse-2.0/` and run the sign-off and the own checks of the grade (`make own-checks-2.0`). Release 2.0 takes 14.99 mW outside the macros at TT on the workload, 22% below release 1.2's 19.24 mW and within the goal of 16.3 mW, with +36.4 ps of setup at SS and +6.2 ps of hold at FF (runs/016, runs/017). Release 2.0 is **signed off**: `make signoff-record-2.0` (commit cdd639e) and, from a clean clone of commit aabb7c9, `make release-2.0` with the release bars each ended SIGNOFF PASS, the latter with 30 checks passing, `lock`, `goals` (the power goal among them), `faults` (13 of 13) and `record` among them, four not applicable (frozen, antenna, rebuilt, levels), and all nine own checks passing on the final database (runs/017). Its pictures are `doc/layout-2.0.png` and `doc/units-2.0.png` (`make release-2.0-layout-picture release-2.0-units-picture`). Hold at FF is +6.2 ps, 0.2 ps above the 6.0 ps kept for a top; the first layout read +5.4 ps, 1.7 ps below the flow's extraction, where the second read 0.9 ps below it, and the ECO keeps the block's margin of 7 ps. The worst clock pin of the tree is 59.6 ps at SS, at a macro's clock pin (own check).
 
-From a clean clone of commit 6556f12, which changes the flow scripts for the grade with every change off by default, `make signoff` and `make signoff-1.2` again ended SIGNOFF PASS and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte for byte (runs/015). From clean clones of commit aabb7c9, which reads the period and budgets from one file per configuration and adds release 2.0's flow setting (off for the older builds), `make signoff`, `make signoff-1.2` and `make signoff-1200` ended SIGNOFF PASS with every own check passing and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 and of the grade byte for byte (runs/017).
+From a clean clone of commit 6556f12, which changes the flow scripts for the grade with every change off by default, `make signoff` and `make signoff-1.2` again ended SIGNOFF PASS and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 byte for byte (runs/015). From clean clones of the release 3.0 work, whose flow changes are all off for the older builds, `make signoff` and `make signoff-2.0` (commits 80f9db2 and again ea74b67), `make signoff-1.2` (a9fb3ef) and `make signoff-1200` (198000d) ended SIGNOFF PASS with every own check passing, and rebuilt the final DEFs of releases 1.0, 1.1, 1.2 and 2.0 and of the grade byte for byte (runs/019). From clean clones of commit aabb7c9, which reads the period and budgets from one file per configuration and adds release 2.0's flow setting (off for the older builds), `make signoff`, `make signoff-1.2` and `make signoff-1200` ended SIGNOFF PASS with every own check passing and rebuilt the final DEFs of releases 1.0, 1.1 and 1.2 and of the grade byte for byte (runs/017).
 
 Release 3.0 (`doc/release-3.0.rst`) is the area-recovery revision of release 2.0: release 2.0's netlist and constraints at 889 ps in an L sized for 65% utilization around a notch of the reference cache's own size (specification, section Outline of release 3.0), a 175.23 um square of 30,705.6 um2 against the goal of 31,000 um2, with release 1.2's signal pins in the same order on the same edges and M9 supply pins. It is not a drop-in for release 2.0: a top takes its new outline, pin positions and views (`doc/integration.rst`). Its settings, spare table and own checks are in `release-3.0/`, and its configuration is `signoff/tse-3.0.toml`. `make signoff-3.0` and `make release-3.0` build it in `build/tse-3.0/` and run the sign-off and ten own checks (`make own-checks-3.0`, release 2.0's nine with the clock slew held to 55 ps and the abstract judged in its own outline, and the utilization of the L). It meets 889 ps with +27.7 ps of setup at SS and +6.48 ps of hold at FF, and takes 15.83 mW outside the macros at TT on the workload, within 16.3 mW (runs/018, runs/019). Release 3.0 is **signed off** with both goals met: from a clean clone of commit a9fb3ef, `make release-3.0` ended SIGNOFF PASS with the release bars, with 30 checks passing, `lock`, `goals` (the die area of 30,706 um2 and the core power among them), `faults` (release 2.0's 13, each carried over, 13 of 13) and `record` among them, four not applicable (frozen, antenna, rebuilt, levels), and all ten own checks passing (runs/019). The two record runs (`make signoff-record-3.0`, commits 1b65faa and 4cf925c) wrote its figures to `runs/signoff.csv` but failed `faults`, the first for an input that one fault's copy lacked, since added, the second on a full disk. Its plane macros' clocks lead the registers that launch into them by 55.1 to 70.0 ps at SS and 32.6 to 41.0 ps at FF, so none of their pins takes a hold buffer; every pin of the clock tree reads 52.5 ps or less at SS; and the ECO keeps 8 ps of hold margin, from the largest gap of 1.6 ps between the flow's extraction and the sign-off over three of its layouts (runs/018). Its pictures are `doc/layout-3.0.png` and `doc/units-3.0.png`.
 
