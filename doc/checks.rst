@@ -228,12 +228,12 @@ Equivalence with the RTL
 
 The sign-off proves the final netlist equal to the synthesized one. Against
 the RTL it proves all but the column lane products, 936 of its 47,956 compare
-points, which rest on random cycles. ``check-equiv-final`` proves the final
-netlist against the RTL with the equivalence checker, in the same job that CI
-runs on the placed netlist (``make equiv``), on eight threads. The synthesis
-stages guide the search, and they must come from a synthesis of the same RTL.
-The proof is a single verdict over all compare points, so a point counts as
-proved only when the checker exits 0.
+points, which rest on 64 random runs of 20,000 cycles. ``check-equiv-final``
+proves the final netlist against the RTL with the equivalence checker, in the
+same job that CI runs on the placed netlist (``make equiv``), on eight
+threads. The synthesis stages guide the search, and they must come from a
+synthesis of the same RTL. The proof is a single verdict over all compare
+points, so a point counts as proved only when the checker exits 0.
 
 The check fails on a difference, on no answer within the checker's search
 budget of 900 s or the checks' time-out of 1200 s, on a missing input, and on
@@ -501,7 +501,7 @@ Checks of release 3.0
 
 Release 3.0 runs release 2.0's nine checks on its own folder (``make
 own-checks-3.0``, each also a target with the prefix ``release-3.0-``),
-with three changes, and adds a tenth.
+with three changes, and adds a tenth. ``release-3.0/checks.mk`` sets them.
 
 * ``check-clock-slew`` holds every pin of the tree to 55 ps, 5 ps inside the
   sign-off's limit (``CLOCK_SLEW_LIMIT_PS``, 60 ps for the other releases).

@@ -202,11 +202,13 @@ flat netlist, so the logic between registers is one row.
      - 74.5
      - 1,192
 
-The static drop is computed at that total, so each macro counts with its
-view's figure and the specification's 3.5 mW together. The grade's power is
-2.8% above release 1.2's at 889 ps, less than the 6.7% of the clock, since
-the macros' view and the specification's allowance, over half of the total,
-do not follow the clock.
+Outside the macros the grade draws 19.6 mW, the total less the two macro
+rows, against release 1.2's 19.24 mW (runs/016). The static drop is
+computed at that total, so each macro counts with its view's figure and the
+specification's 3.5 mW together. The grade's power is 2.8% above release
+1.2's at 889 ps, less than the 6.7% of the clock, since the macros' view and
+the specification's allowance, over half of the total, do not follow the
+clock.
 
 Sign-off figures
 ================
@@ -257,4 +259,6 @@ The sign-off's figures of the grade (runs/015) beside those of release 1.2
 
 The own check of the port registers takes the mean of the port registers
 themselves, and the sign-off's the mean of all registers, so the two read
-the spread differently.
+the spread differently. The sign-off's slack check passed all 36 of its
+items, setup, hold, pulse width and minimum period in both modes at SS, TT
+and FF, so ``ring_clk`` meets its 5 ns as ``clk`` meets 833 ps (runs/015).

@@ -13,6 +13,67 @@ integration-report`` and from a recorded run of the sign-off checks on that
 routed block, whose layout the whole sign-off run of commit 7385b9e rebuilds
 unchanged.
 
+A top can take any of the releases below. Each writes its views to a folder
+of its own under the names of release 1.0's, and the section of each later
+release gives what a top changes to take it.
+
+.. list-table:: Releases that a top can take
+   :header-rows: 1
+
+   * - Release
+     - Views
+     - Outline and area
+     - Pins
+     - Constraints
+     - Drop-in for
+   * - 1.0
+     - ``build/handoff/`` (``make handoff``)
+     - the L in a 189.54 um square, with the notch of 75.816 x 85.320 um from
+       (113.724, 104.22), 35,925.4 um2
+     - 161 signal pins, ``res_*`` on M4 at the west edge and the others on
+       M5 at the south edge, and the M9 straps as supply pins (sections Pins
+       and Supply)
+     - ``clk`` at 889 ps, ``res_*`` budgets of 355 ps and ``dec_*`` of
+       445 ps (section Budgets)
+     - none (a top times its hold flat, section Hold margin)
+   * - 1.1
+     - ``build/eco/handoff/`` (``make eco-handoff``)
+     - release 1.0's
+     - release 1.0's
+     - release 1.0's
+     - 1.0
+   * - 1.2
+     - ``build/eco-1.2/handoff/`` (``make eco-1.2-handoff``)
+     - release 1.0's
+     - release 1.0's
+     - release 1.0's
+     - 1.1 and 1.0
+   * - 1,200 MHz grade
+     - ``build/tse-1200/handoff/`` (``make grade-handoff``)
+     - release 1.0's
+     - release 1.2's, checked by ``check-abstract-pins``
+     - ``clk`` at 833 ps, ``res_*`` budgets of 334 ps and ``dec_*`` of
+       417 ps
+     - 1.2, in its place and orientation, with the top's SDC at 833 ps
+   * - 2.0
+     - ``build/tse-2.0/handoff/`` (``make release-2.0-handoff``)
+     - release 1.0's
+     - release 1.2's, checked by ``check-abstract-pins``
+     - release 1.2's
+     - 1.2
+   * - 3.0
+     - ``build/tse-3.0/handoff/`` (``make release-3.0-handoff``)
+     - the L in a 175.23 um square, with the notch of 75.816 x 85.320 um
+       from (99.414, 89.910), 30,705.6 um2
+     - release 1.2's names, order, layers and edges at new positions, and
+       the M9 straps at the same pitch (section Release 3.0)
+     - release 2.0's, which are release 1.2's
+     - none, since the outline and pin positions are new
+
+Releases 1.1 and 1.2 keep every view of release 1.0 but the netlist, layout,
+timing views, parasitics and the abstract's obstructions. The grade and
+release 2.0 are new layouts, so a top takes every view of them.
+
 Release 1.1
 ===========
 
@@ -636,10 +697,15 @@ Figures of the routed block
 The tables from here on hold the figures of ``make integration-report`` on
 the routed database of commit 6c3beeb. The target reads the final database
 and writes ``build/flow/reports/integration.txt``, one line a figure, so that
-the tables can be brought to the next layout from that file. Timing is read
-at one corner a session with the flow's own extraction, which puts the worst
-setup slack at SS at +30.5 ps where the sign-off reads +37.5 ps. Rows marked
-sign-off are taken from the recorded sign-off checks on the same block.
+the tables can be brought to the next layout from that file. For a later
+release the same report is written to ``reports/integration.txt`` in the
+release's own flow folder by ``make eco-integration-report``, ``make
+eco-1.2-integration-report``, ``make grade-integration-report``, ``make
+release-2.0-integration-report`` or ``make release-3.0-integration-report``.
+Timing is read at one corner a session with the flow's own extraction, which
+puts the worst setup slack at SS at +30.5 ps where the sign-off reads
++37.5 ps. Rows marked sign-off are taken from the recorded sign-off checks on
+the same block.
 
 Orientation
 -----------

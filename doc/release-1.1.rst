@@ -10,7 +10,9 @@ change and runs the sign-off of ``signoff/tse-1.1.toml`` with its release
 bars, then the own checks on the changed database. From a clean clone of
 commit 2692683 it ended SIGNOFF PASS, with 31 checks passing, frozen among
 them, the three faults of release 1.1 caught, the goals of the change met and
-every own check passing (runs/010).
+every own check passing (runs/010). The frozen table of the configuration
+holds release 1.0's ports, pins, pin order, outline, clock tree and
+placement.
 
 Function
 ========

@@ -12,7 +12,9 @@ runs the sign-off of ``signoff/tse-1.2.toml`` with its release bars, then the
 own checks on the changed database. From clean clones of commits 8fdd677
 and 9dc0c36 it ended SIGNOFF PASS, with 31 checks passing, frozen among
 them, the three faults of release 1.2 caught, the goals of the change met
-and every own check passing (runs/012).
+and every own check passing (runs/012). The frozen table of the
+configuration holds release 1.1's ports, pins, pin order, outline, clock
+tree, placement and base layers.
 
 Function
 ========

@@ -9,9 +9,13 @@ constraints, so the chip places it where release 1.2 sits. It is a new
 layout: release 1.2's RTL with the clock gates of the specification's
 section Power of release 2.0 (``release-2.0/rtl/*.patch``) is synthesized
 and taken through every stage of the block's flow with
-``release-2.0/settings.tcl`` (``make release-2.0-eco``). ``make
-signoff-2.0`` and ``make release-2.0`` build it in ``build/tse-2.0/`` and run
-the sign-off of ``signoff/tse-2.0.toml`` and the own checks.
+``release-2.0/settings.tcl`` (``make release-2.0-eco``). The period and
+port budgets, release 1.2's values, are read from
+``release-2.0/constraints/budgets.sdc``, and the floorplan puts release
+1.1's 96 spare cells where release 1.1 has them, from the grade's table
+(``grade-1200/spares.tsv``). ``make signoff-2.0`` and ``make release-2.0``
+build it in ``build/tse-2.0/`` and run the sign-off of
+``signoff/tse-2.0.toml`` and the own checks.
 
 Release 2.0 takes 14.99 mW outside the macros at TT on the bench's workload
 run, 22% below release 1.2's 19.24 mW and within the goal of 16.3 mW. It
@@ -241,6 +245,10 @@ The sign-off's figures of release 2.0 (runs/017) beside those of release
      - 85% and 70% at least
      - 28 of 30 and 17 of 20
      - 28 of 30 and 17 of 20
+
+The sign-off's slack check passed all 36 of its items, setup, hold, pulse
+width and minimum period in both modes at SS, TT and FF, so ``ring_clk``
+meets its 5 ns as ``clk`` meets 889 ps (runs/017).
 
 The own checks of the block and the grade's three pass on release 2.0's
 final database: the final netlist is proved equal to release 2.0's RTL, the

@@ -51,9 +51,10 @@ around the fixed notch of 75.816 x 85.320 um, so ``W = sqrt(15,702.1 / 0.65
      - 55.80%
      - 67.86%
 
-The sixteen blocks save 83,518 um2 of the chip. The die is 294.4 um2
-inside the limit, and the formula's area may grow by 237 um2 before 65%
-no longer fits within 31,000 um2.
+The die is 14.5% smaller than release 2.0's, and the sixteen blocks save
+83,518 um2 of the chip. The die is 294.4 um2 inside the limit, and the
+formula's area may grow by 237 um2 before 65% no longer fits within
+31,000 um2.
 
 Layout
 ======
@@ -194,7 +195,8 @@ tree, which have 72 more cells. The tree's leaves are built to 45 ps, not
 55 ps, the route stage sized up 15 of its buffers, and each plane macro's
 feed adds one to three repeaters. The gated trees take 0.07 mW more, and
 the logic 0.16 mW more on longer wires. The registers and gates are
-release 2.0's, and draw what they drew. Sixteen blocks take
+release 2.0's, and draw what they drew. Release 3.0 stays 0.47 mW inside
+the goal of 16.3 mW, where release 2.0 kept 1.31 mW. Sixteen blocks take
 1,105 mW, 253 mW of it outside the macros.
 
 Sign-off figures
