@@ -21,6 +21,7 @@ include scripts/grade_checks.mk
 include release-2.0/release.mk
 include release-3.0/release.mk
 include release-3.0/checks.mk
+include release-3.0/hold-trace.mk
 include scripts/power.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE

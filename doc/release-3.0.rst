@@ -146,8 +146,52 @@ release 2.0's had +74.6 ps (design review, row 37). The plane macros need
 no hold buffer, since their clocks lead their launching registers by 55.1
 to 70.0 ps at SS and 32.6 to 41.0 ps at FF. Release 2.0 put 224 hold
 buffers on the data pins of ``u_plane_c1``, whose data registers it clocked
-about 19 ps before that macro at FF. The hold buffers between registers rose from 273 to
-671, with the ECO's margin of 8 ps against 7 and a denser placement.
+about 19 ps before that macro at FF. The hold buffers between registers
+rose from 273 to 671, which the next section traces to the clock tree in
+the L.
+
+Hold buffers between registers
+==============================
+
+The hold buffers between registers rose from 273 to 671. At FF on the
+sign-off's extraction, 701 register ends would miss 8 ps without their hold
+buffers, against 317 in release 2.0. For the same ends the data paths are as
+long as in release 2.0 (39.8 ps against 39.5 ps, median), and the clock
+makes the difference. In the L the tree hangs the clock gates of the intake
+and the cost on both of its second-level buffers, so the launch and capture
+clocks of these ends part after two cells of the tree, where release 2.0's
+parted after four. The derates then act on a longer uncommon path, worth
+3.9 ps less CRPR credit, and the clock arrives 7 to 9 ps later (runs/020).
+
+.. list-table:: Hold buffers between registers, release 3.0's layout run again
+   :header-rows: 1
+
+   * - Layout
+     - Buffers (ends)
+   * - Release 3.0's settings
+     - 671 (622)
+   * - ECO hold margin of 7 ps
+     - 634 (585)
+   * - One tree setting of release 2.0 at a time
+     - 583 to 684
+   * - Release 2.0's outline
+     - 409 (349)
+   * - Release 2.0's outline, tree and margin
+     - 277 (265)
+
+The ECO's margin of 8 ps against 7 accounts for 37 of the buffers. In each
+layout with a tree setting of release 2.0 put back, the flow's report read a
+clock pin over the 55 ps limit at SS, so none of them is a way back within
+the L. Hold at FF is met with the buffers in place, and the layout stays
+as released.
+
+The next step is a change of the tree, not tried: hanging the intake's and
+the cost's clock gates below one second-level branch, so that their launch
+and capture clocks share more of the tree. With release 2.0's 9.8 ps of
+CRPR credit on the ends whose clocks now share two cells or fewer, the
+trace's table leaves 545 of its 700 short ends short of 8 ps, so that
+change alone would take back about a fifth of the excess. The later clock
+and the higher hold time of the L account for the rest.
 
 Power by part
 =============

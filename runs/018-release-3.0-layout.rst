@@ -220,7 +220,8 @@ buffers by the end they serve, against release 2.0's 903:
 The plane macros need no hold buffer. The residual macros' data pins are
 written from the ports with a minimum input delay of 0, so their buffers
 stay. The class between registers has 622 ends against 261, with a margin
-of 8 ps against 7 in the ECO. The cause of the rest was not traced.
+of 8 ps against 7 in the ECO. The cause of the rest was not traced here
+(runs/020 traces it).
 
 Not run
 =======

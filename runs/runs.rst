@@ -302,3 +302,14 @@ means the stage did not reach that figure. Each row names its record.
      - -
      - all pass; 232 of the 268 windows that touch the block
      - -
+   * - 020 hold buffers between registers, releases 2.0 and 3.0
+     - e04fe4d with the trace's files
+     - trace at FF on the sign-off's extraction; nine layouts of release
+       3.0 with release 2.0's settings put back, through the ECO
+     - -
+     - -
+     - +6.45 and +6.18 at FF between registers (trace)
+     - -
+     - -
+     - 671 buffers between registers in release 3.0, 634 with a 7 ps
+       margin, 409 in release 2.0's outline, 277 with its tree and margin

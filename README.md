@@ -80,7 +80,7 @@ The open list `signoff/pending` is empty. What stays open or unchecked:
 - Release 3.0's core power is 0.47 mW inside the goal, and 0.64 mW of its rise over release 2.0 is in the clock tree's trunk and branches ([doc/release-3.0.rst](doc/release-3.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
 - Release 3.0's residual ports into `u_res_buf0` keep +45.8 ps at SS against release 2.0's +74.6 ps (design review, row 37, [runs/018](runs/018-release-3.0-layout.rst)).
 - Release 3.0's utilization of the L after routing, 67.86%, leaves about 520 um2 of cells below the own check's ceiling of 70% (design review, row 33, [runs/019](runs/019-release-3.0-signoff.rst)).
-- Release 3.0's hold buffers between registers rose from 273 to 671, cause beyond the ECO's larger margin not traced (doc/release-3.0.rst, runs/018).
+- Release 3.0's hold buffers between registers rose from 273 to 671: 37 from the ECO's margin of 8 ps, the rest from the tree in the L, whose launch and capture clocks part nearer the root and arrive later; a change of the tree to take them back was not tried ([doc/release-3.0.rst](doc/release-3.0.rst), section Hold buffers between registers; [runs/020](runs/020-release-3.0-hold-buffers.rst)).
 - Release 3.0's two record runs (`make signoff-record-3.0` on 1b65faa and 4cf925c) failed `faults`, the first on an input missing from a fault's copy, since added, the second on a full disk ([runs/019](runs/019-release-3.0-signoff.rst)).
 
 ## Tools
