@@ -227,8 +227,10 @@ Equivalence with the RTL
 ------------------------
 
 The sign-off proves the final netlist equal to the synthesized one. Against
-the RTL it proves all but the column lane products, 936 of its 47,956 compare
-points, which rest on 64 random runs of 20,000 cycles. ``check-equiv-final``
+the RTL it proves all but the column lane products, which rest on 64 random
+runs of 20,000 cycles. They are the points that the run leaves undecided, 930
+of its 47,956 in release 3.0's record run (runs/021) and a few more or
+fewer in other runs. ``check-equiv-final``
 proves the final netlist against the RTL with the equivalence checker, in the
 same job that CI runs on the placed netlist (``make equiv``), on eight
 threads. The synthesis stages guide the search, and they must come from a

@@ -19,6 +19,8 @@ workload run, within the goal of 16.3 mW, and its die is 30,706 um2 against
 the goal of 31,000 um2. From a clean clone of commit a9fb3ef, ``make
 release-3.0`` with the release bars ended SIGNOFF PASS, with 30 checks
 passing, all 13 faults caught and every own check passing (runs/019).
+``make signoff-record-3.0`` from a clean clone of e04fe4d ended SIGNOFF
+PASS and wrote the same figures to ``runs/signoff.csv`` (runs/021).
 
 Outline
 =======

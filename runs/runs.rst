@@ -313,3 +313,13 @@ means the stage did not reach that figure. Each row names its record.
      - -
      - 671 buffers between registers in release 3.0, 634 with a 7 ps
        margin, 409 in release 2.0's outline, 277 with its tree and margin
+   * - 021 release 3.0's third record run, from a clean clone
+     - e04fe4d
+     - whole sign-off with ``--record``
+     - +27.7 (sign-off)
+     - 0
+     - +6.48 at FF (sign-off)
+     - 0
+     - 0 router; default draw passes
+     - SIGNOFF PASS, 29 checks, 13 of 13 faults; ``runs/signoff.csv`` and
+       the final DEF unchanged

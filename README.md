@@ -47,7 +47,7 @@ Only SIGNOFF PASS is signed off, and each release below passed with the release 
 | 1.2 | a header whose QP is above 79 counts as a protocol error, as a metal-only change on two spare cells of release 1.1 | 1.1 and 1.0, the top's masks changing on M2 to M7 and V1 to V6 only | `signoff/tse-1.2.toml`, `make release-1.2` | `make release-1.2` from clean clones of 8fdd677 and 9dc0c36 ([runs/012](runs/012-release-1.2.rst)) | [release-1.2](doc/release-1.2.rst), [layout](doc/layout-1.2.png), [units](doc/units-1.2.png) (`make eco-1.2-pictures`) |
 | 1,200 MHz grade | release 1.2's function laid out anew at 833 ps | the place, outline and pins of 1.2, with every view taken and the top's SDC at 833 ps | `signoff/tse-1200.toml`, `make release-1200` | `make release-1200` from a clean clone of a7f4a99 ([runs/015](runs/015-grade-signoff.rst)) | [grade-1200](doc/grade-1200.rst), [layout](doc/layout-1200.png), [units](doc/units-1200.png) (`make grade-layout-picture grade-units-picture`) |
 | 2.0 | clock gates on idle pipeline and accumulator registers, laid out anew at 889 ps | 1.2, with every view taken and the constraints unchanged | `signoff/tse-2.0.toml`, `make release-2.0` | `make release-2.0` from a clean clone of aabb7c9 ([runs/017](runs/017-release-2.0-signoff.rst)) | [release-2.0](doc/release-2.0.rst), [layout](doc/layout-2.0.png), [units](doc/units-2.0.png) (`make release-2.0-layout-picture release-2.0-units-picture`) |
-| 3.0 | release 2.0's netlist and constraints in an L sized for 65% utilization around the cache's notch | none, the outline and pin positions being new | `signoff/tse-3.0.toml`, `make release-3.0` | SIGNOFF PASS of `make release-3.0` from a clean clone of a9fb3ef ([runs/019](runs/019-release-3.0-signoff.rst)) | [release-3.0](doc/release-3.0.rst), [layout](doc/layout-3.0.png), [units](doc/units-3.0.png) (`make release-3.0-layout-picture release-3.0-units-picture`) |
+| 3.0 | release 2.0's netlist and constraints in an L sized for 65% utilization around the cache's notch | none, the outline and pin positions being new | `signoff/tse-3.0.toml`, `make release-3.0` | `make release-3.0` from a clean clone of a9fb3ef ([runs/019](runs/019-release-3.0-signoff.rst)); `make signoff-record-3.0` from a clean clone of e04fe4d, its figures unchanged ([runs/021](runs/021-release-3.0-record.rst)) | [release-3.0](doc/release-3.0.rst), [layout](doc/layout-3.0.png), [units](doc/units-3.0.png) (`make release-3.0-layout-picture release-3.0-units-picture`) |
 
 | Release | `clk` period | Setup at SS | Hold at FF | Die area | Power at TT on the workload, outside the macros and in all | Hold buffers |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -75,13 +75,12 @@ The open list `signoff/pending` is empty. What stays open or unchecked:
 - Release 3.0's DRC draws checked 232 of the 268 windows that touch the block (86.6%), two window files of 33 shapes left uncounted ([doc/release-3.0.rst](doc/release-3.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
 - The macro's views are typical-only, so macro paths, power and static drop are estimates in every release (integration notes, section Estimates, [runs/019](runs/019-release-3.0-signoff.rst)).
 - No gate-level simulation with delays was run for any release (sections Not run of [runs/010](runs/010-release-1.1.rst), [runs/015](runs/015-grade-signoff.rst), [runs/017](runs/017-release-2.0-signoff.rst) and [runs/019](runs/019-release-3.0-signoff.rst)).
-- Equivalence is checked with `scan_en` at 0 (scan shift by the project's own simulation), and the sign-off's comparison with the RTL leaves the column lane products, 936 of 47,956 compare points, to 64 random runs of 20,000 cycles, while the own check `check-equiv-final` proves the final netlist equal to the RTL in full (checks manual, section Equivalence with the RTL).
+- Equivalence is checked with `scan_en` at 0, and the scan shift by the project's own simulation. The sign-off's comparison with the RTL leaves the column lane products to 64 random runs of 20,000 cycles (930 of 47,956 compare points in [runs/021](runs/021-release-3.0-record.rst), a few more or fewer in other runs), while the own check `check-equiv-final` proves the final netlist equal to the RTL in full (checks manual, section Equivalence with the RTL).
 - Release 2.0's hold at FF is 0.2 ps above the 6.0 ps kept for a top, and its worst clock pin is 0.4 ps inside 60 ps ([doc/release-2.0.rst](doc/release-2.0.rst), [runs/017](runs/017-release-2.0-signoff.rst)).
 - Release 3.0's core power is 0.47 mW inside the goal, and 0.64 mW of its rise over release 2.0 is in the clock tree's trunk and branches ([doc/release-3.0.rst](doc/release-3.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
 - Release 3.0's residual ports into `u_res_buf0` keep +45.8 ps at SS against release 2.0's +74.6 ps (design review, row 37, [runs/018](runs/018-release-3.0-layout.rst)).
 - Release 3.0's utilization of the L after routing, 67.86%, leaves about 520 um2 of cells below the own check's ceiling of 70% (design review, row 33, [runs/019](runs/019-release-3.0-signoff.rst)).
-- Release 3.0's hold buffers between registers rose from 273 to 671: 37 from the ECO's margin of 8 ps, the rest from the tree in the L, whose launch and capture clocks part nearer the root and arrive later; a change of the tree to take them back was not tried ([doc/release-3.0.rst](doc/release-3.0.rst), section Hold buffers between registers; [runs/020](runs/020-release-3.0-hold-buffers.rst)).
-- Release 3.0's two record runs (`make signoff-record-3.0` on 1b65faa and 4cf925c) failed `faults`, the first on an input missing from a fault's copy, since added, the second on a full disk ([runs/019](runs/019-release-3.0-signoff.rst)).
+- Release 3.0's hold buffers between registers rose from 273 to 671: 37 from the ECO's margin of 8 ps, the rest from the tree in the L, whose launch and capture clocks part nearer the root and arrive later. A change of the tree to take them back was not tried ([doc/release-3.0.rst](doc/release-3.0.rst), section Hold buffers between registers; [runs/020](runs/020-release-3.0-hold-buffers.rst)).
 
 ## Tools
 
@@ -110,4 +109,4 @@ A `release` target adds the release bars, and a `signoff-record` target writes t
 | `make signoff-2.0`, `make release-2.0`, `make signoff-record-2.0` | `signoff/tse-2.0.toml` | `build/tse-2.0/flow/`, `build/tse-2.0/handoff/` | `build/signoff/tse-2.0/` or `build/signoff/release-2.0/`, then `make own-checks-2.0`; the record run writes the `tse-2.0` rows |
 | `make signoff-3.0`, `make release-3.0`, `make signoff-record-3.0` | `signoff/tse-3.0.toml` | `build/tse-3.0/flow/`, `build/tse-3.0/handoff/`, with release 2.0's netlist from `build/tse-2.0/synth/` | `build/signoff/tse-3.0/` or `build/signoff/release-3.0/`, then `make own-checks-3.0`; the record run writes the `tse-3.0` rows |
 
-Figures are those of the runs named in each cell; the README was checked against runs/ at commit e04fe4d.
+Each figure names the run that made it. The newest, runs/021, ran on commit e04fe4d, and the README was checked against runs/ at that run.
