@@ -92,15 +92,13 @@ signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
 # what CI runs, the benches of releases 1.1 and 1.2 on their patched copies,
-# then the bench, placement and early sign-off of the grade and of release
-# 2.0, and the lock, placement and early sign-off of release 3.0, whose RTL
-# and bench are release 2.0's; the sign-off's own checks take eight cores
-# there, since CI runs alone
+# then the bench and placement of the grade and of release 2.0, and the lock
+# and placement of release 3.0, whose RTL and bench are release 2.0's, and
+# last the four early sign-offs side by side
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
 	$(MAKE) equiv
-	$(MAKE) signoff-early
 	$(MAKE) layout-check
 	$(MAKE) eco-source
 	signoff run signoff/tse-1.1.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.1
@@ -108,15 +106,37 @@ ci:
 	signoff run signoff/tse-1.2.toml -j 8 --only lock,design,bench --out build/signoff-ci-1.2
 	$(MAKE) grade-source
 	signoff run signoff/tse-1200.toml -j 8 --only lock,design,bench --out build/signoff-ci-1200
-	$(MAKE) grade-signoff-early
+	$(MAKE) grade-place
 	$(MAKE) grade-layout-check
 	$(MAKE) release-2.0-source
 	signoff run signoff/tse-2.0.toml -j 8 --only lock,design,bench --out build/signoff-ci-2.0
-	$(MAKE) release-2.0-signoff-early
+	$(MAKE) release-2.0-place
 	$(MAKE) release-2.0-layout-check
 	signoff run signoff/tse-3.0.toml -j 8 --only lock --out build/signoff-ci-3.0
-	$(MAKE) release-3.0-signoff-early
+	$(MAKE) release-3.0-place
 	$(MAKE) release-3.0-layout-check
+	$(MAKE) -j 4 -Otarget ci-early
+
+# Each early sign-off reads a placement that CI has built by now. The
+# placement targets are left out here, because two of them run at once would
+# both refresh release 2.0's shared synthesis stamps.
+CI_EARLY := block 1200 2.0 3.0
+
+.PHONY: ci-early $(CI_EARLY:%=ci-early-%)
+
+ci-early: $(CI_EARLY:%=ci-early-%)
+
+ci-early-block:
+	$(SIGNOFF) --early $(PLACED_DEF) --out build/signoff-early
+
+ci-early-1200:
+	$(GRADE_SIGNOFF) --early $(GRADE_FLOW_DIR)/5_global_place.def --out build/signoff-early-1200
+
+ci-early-2.0:
+	$(R20_SIGNOFF) --early $(R20_FLOW_DIR)/5_global_place.def --out build/signoff-early-2.0
+
+ci-early-3.0:
+	$(R30_SIGNOFF) --early $(R30_FLOW_DIR)/5_global_place.def --out build/signoff-early-3.0
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff

@@ -95,7 +95,7 @@ make ci
 ```
 
 CI runs the sign-off's lock, design, bench, mutant and coverage checks, placement, the equivalence of the placed netlist with the RTL, the early sign-off and the floorplan check.
-It then runs the lock, design and bench checks of releases 1.1, 1.2, 2.0 and the grade, the lock check of release 3.0, and the placement, early sign-off and floorplan check of the grade and releases 2.0 and 3.0.
+It then runs the lock, design and bench checks of releases 1.1, 1.2, 2.0 and the grade, the lock check of release 3.0, and the placement, early sign-off and floorplan check of the grade and releases 2.0 and 3.0. The four early sign-offs run side by side at the end.
 
 Each sign-off target builds its release to GDS and views, runs the whole sign-off and then the own checks ([doc/checks.rst](doc/checks.rst)).
 A `release` target adds the release bars, and a `signoff-record` target writes the run's figures to `runs/signoff.csv`, which is committed after a change that moves them, and runs no own checks.
