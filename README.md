@@ -8,9 +8,7 @@ The block is an L, a square whose northeast notch is ceded to the reference cach
 
 Routed block of release 1.2, the block at the specification's own targets (189.54 um square).
 
-Releases 1.1, 1.2 and 2.0 and the 1,200 MHz grade take release 1.0's place, outline and pins in a top, release 2.0 with 22% less power outside the macros than release 1.2 and the grade at 833 ps.
-Release 3.0 lays out release 2.0's netlist in a die 14.5% smaller, so a top takes its new outline and pin positions.
-The [integration notes](doc/integration.rst) open with what a top takes for each.
+Releases 1.1, 1.2, 2.0 and the 1,200 MHz grade fit release 1.0's place, outline and pins in a top. Release 3.0 is release 2.0 in a die 14.5% smaller, with new pin positions. The [integration notes](doc/integration.rst) open with what a top takes for each.
 
 ## Targets
 
@@ -54,8 +52,8 @@ Only SIGNOFF PASS is signed off, and each release below passed with the release 
 | 1.0 | 889 ps | +37.5 ps ([runs/008](runs/008-release-1.0.rst)) | +5.6 ps ([runs/008](runs/008-release-1.0.rst)) | 35,925.4 um2 ([runs/002](runs/002-first-placement.rst)) | outside the macros not measured in a run; 72.49 mW in all ([runs/008](runs/008-release-1.0.rst)) | 509 ([runs/007](runs/007-hold-by-class.rst)) |
 | 1.1 | 889 ps | +37.5 ps ([runs/010](runs/010-release-1.1.rst)) | +6.6 ps ([runs/010](runs/010-release-1.1.rst)) | 35,925.4 um2, frozen ([runs/010](runs/010-release-1.1.rst)) | outside the macros not measured in a run; 72.50 mW in all ([runs/010](runs/010-release-1.1.rst)) | 649 ([runs/009](runs/009-release-1.1-eco.rst)) |
 | 1.2 | 889 ps | +37.5 ps ([runs/012](runs/012-release-1.2.rst)) | +6.4 ps ([runs/012](runs/012-release-1.2.rst)) | 35,925.4 um2, frozen ([runs/012](runs/012-release-1.2.rst)) | 19.24 mW of 72.50 mW ([runs/016](runs/016-release-2.0-power.rst)) | 649, none added ([runs/012](runs/012-release-1.2.rst)) |
-| 1,200 MHz grade | 833 ps | +20.5 ps ([runs/015](runs/015-grade-signoff.rst)) | +9.9 ps ([runs/015](runs/015-grade-signoff.rst)) | 35,925.4 um2 ([runs/015](runs/015-grade-signoff.rst)) | 19.6 mW of 74.5 mW ([runs/015](runs/015-grade-signoff.rst)) | 800 ([runs/015](runs/015-grade-signoff.rst)) |
-| 2.0 | 889 ps | +36.4 ps ([runs/017](runs/017-release-2.0-signoff.rst)) | +6.2 ps ([runs/017](runs/017-release-2.0-signoff.rst)) | 35,925.4 um2 ([runs/017](runs/017-release-2.0-signoff.rst)) | 14.99 mW of 68.25 mW ([runs/017](runs/017-release-2.0-signoff.rst)) | 903 ([runs/017](runs/017-release-2.0-signoff.rst)) |
+| 1,200 MHz grade | 833 ps | +20.5 ps ([runs/015](runs/015-grade-signoff.rst)) | +9.9 ps ([runs/015](runs/015-grade-signoff.rst)) | 35,925.4 um2 ([runs/015](runs/015-grade-signoff.rst)) | 19.6 mW of 74.5 mW ([runs/015](runs/015-grade-signoff.rst)) | 800 ([doc/grade-1200.rst](doc/grade-1200.rst), section Cells, power and drop, from the layout of [runs/015](runs/015-grade-signoff.rst)) |
+| 2.0 | 889 ps | +36.4 ps ([runs/017](runs/017-release-2.0-signoff.rst)) | +6.2 ps ([runs/017](runs/017-release-2.0-signoff.rst)) | 35,925.4 um2 ([runs/017](runs/017-release-2.0-signoff.rst)) | 14.99 mW of 68.25 mW ([runs/017](runs/017-release-2.0-signoff.rst)) | 903 ([runs/016](runs/016-release-2.0-power.rst)) |
 | 3.0 | 889 ps | +27.7 ps ([runs/019](runs/019-release-3.0-signoff.rst)) | +6.48 ps ([runs/019](runs/019-release-3.0-signoff.rst)) | 30,705.6 um2 ([runs/019](runs/019-release-3.0-signoff.rst)) | 15.83 mW of 69.09 mW ([runs/019](runs/019-release-3.0-signoff.rst)) | 1,045 ([runs/018](runs/018-release-3.0-layout.rst)) |
 
 Hold at FF in every release but 1.0 covers the 4 to 6 ps by which flat timing at a top was seen to read a block's hold worse, so a top times release 1.0 flat and the others from their timing views (integration notes, section Hold margin).
@@ -65,17 +63,18 @@ Later flow changes are off for the older builds, whose final DEFs clean clones o
 
 The open list `signoff/pending` is empty. What stays open or unchecked:
 
-- Five mutants of the sign-off's draw survive in releases 1.0 to 1.2 and the grade, and one more (the intake's square stage loaded in every cycle) on the RTL of releases 2.0 and 3.0, all within the bars ([tb/README.rst](tb/README.rst), section Survivors; [runs/010](runs/010-release-1.1.rst), [runs/017](runs/017-release-2.0-signoff.rst)).
-- The decision count's wrap is tested only by `make bench-wrap-1.2` (46 s, release 1.2's RTL, outside CI and the sign-off), and the decision that wraps it falls after its capture's edge, not at it ([runs/012](runs/012-release-1.2.rst)).
+- Five mutants of the sign-off's draw survive, and on the RTL of releases 2.0 and 3.0 a sixth (the intake's square stage loaded in every cycle), all within the bars ([tb/README.rst](tb/README.rst), section Survivors; [runs/010](runs/010-release-1.1.rst), [runs/017](runs/017-release-2.0-signoff.rst)).
+- The decision count's wrap is tested only by `make bench-wrap-1.2` (release 1.2's RTL, outside CI and the sign-off), and the decision that wraps it falls after its capture's edge, not at it ([runs/012](runs/012-release-1.2.rst)).
+- DRC is sampled in every release: a draw of the sign-off's deck checks a fifth of the die's 10 um windows, 73 of 361 on the 189.54 um die and 65 of 324 on release 3.0's ([runs/008](runs/008-release-1.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
 - Release 1.0's DRC draws left 212 of the die's 361 windows unchecked on every layout ([runs/008](runs/008-release-1.0.rst)).
 - Release 1.1's changed windows (1, 16) and (3, 16), over the residual macros, were in no DRC draw ([runs/010](runs/010-release-1.1.rst), [runs/012](runs/012-release-1.2.rst)).
 - Release 1.2's changed windows (1, 7) and (1, 8), over plane macro a0, were in none of 42 DRC draws ([runs/012](runs/012-release-1.2.rst)).
 - The grade ran only the default DRC draw, 73 of the 361 windows ([runs/015](runs/015-grade-signoff.rst)).
 - Release 2.0's DRC draws checked 255 of the 305 windows that touch the block (83.6%), short of the 85% aimed at ([doc/release-2.0.rst](doc/release-2.0.rst), [runs/017](runs/017-release-2.0-signoff.rst)).
-- Release 3.0's DRC draws checked 232 of the 268 windows that touch the block (86.6%), two window files of 33 shapes left uncounted ([doc/release-3.0.rst](doc/release-3.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
-- The macro's views are typical-only, so macro paths, power and static drop are estimates in every release (integration notes, section Estimates, [runs/019](runs/019-release-3.0-signoff.rst)).
-- No gate-level simulation with delays was run for any release (sections Not run of [runs/010](runs/010-release-1.1.rst), [runs/015](runs/015-grade-signoff.rst), [runs/017](runs/017-release-2.0-signoff.rst) and [runs/019](runs/019-release-3.0-signoff.rst)).
-- Equivalence is checked with `scan_en` at 0, and the scan shift by the project's own simulation. The sign-off's comparison with the RTL leaves the column lane products to 64 random runs of 20,000 cycles (930 of 47,956 compare points in [runs/021](runs/021-release-3.0-record.rst), a few more or fewer in other runs), while the own check `check-equiv-final` proves the final netlist equal to the RTL in full (checks manual, section Equivalence with the RTL).
+- Release 3.0's DRC draws checked 232 of the 268 windows that touch the block (86.6%), and two window files of 33 shapes are not counted ([doc/release-3.0.rst](doc/release-3.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
+- The macro's views are typical-only, so macro paths, power and drop are estimates (integration notes, section Estimates, [runs/019](runs/019-release-3.0-signoff.rst)).
+- No gate-level simulation with delays was run (sections Not run of [runs/010](runs/010-release-1.1.rst), [runs/015](runs/015-grade-signoff.rst), [runs/017](runs/017-release-2.0-signoff.rst) and [runs/019](runs/019-release-3.0-signoff.rst)).
+- Equivalence is checked with `scan_en` at 0, and the scan shift by the project's own simulation. The sign-off's comparison with the RTL leaves the column lane products to 64 random runs of 20,000 cycles (930 of 47,956 compare points in [runs/021](runs/021-release-3.0-record.rst)), while the own check `check-equiv-final` proves the final netlist equal to the RTL in full (checks manual, section Equivalence with the RTL).
 - Release 2.0's hold at FF is 0.2 ps above the 6.0 ps kept for a top, and its worst clock pin is 0.4 ps inside 60 ps ([doc/release-2.0.rst](doc/release-2.0.rst), [runs/017](runs/017-release-2.0-signoff.rst)).
 - Release 3.0's core power is 0.47 mW inside the goal, and 0.64 mW of its rise over release 2.0 is in the clock tree's trunk and branches ([doc/release-3.0.rst](doc/release-3.0.rst), [runs/019](runs/019-release-3.0-signoff.rst)).
 - Release 3.0's residual ports into `u_res_buf0` keep +45.8 ps at SS against release 2.0's +74.6 ps (design review, row 37, [runs/018](runs/018-release-3.0-layout.rst)).
@@ -84,9 +83,7 @@ The open list `signoff/pending` is empty. What stays open or unchecked:
 
 ## Tools
 
-The sign-off command `signoff` runs the installed open tools OpenROAD, OpenSTA, Verilator, Yosys and KLayout.
-The flow also needs GNU make, Python 3, and OpenROAD for the layout pictures.
-The team's synthesis, layout, simulation and equivalence tools, their versions and the steps they run are described in [tools/README.rst](tools/README.rst).
+The sign-off command `signoff` runs the installed open tools OpenROAD, OpenSTA, Verilator, Yosys and KLayout. The flow also needs GNU make, Python 3 and OpenROAD. The synthesis, layout, simulation and equivalence tools, their versions and the steps they run are given in [tools/README.rst](tools/README.rst).
 
 ## Test
 
@@ -109,4 +106,4 @@ A `release` target adds the release bars, and a `signoff-record` target writes t
 | `make signoff-2.0`, `make release-2.0`, `make signoff-record-2.0` | `signoff/tse-2.0.toml` | `build/tse-2.0/flow/`, `build/tse-2.0/handoff/` | `build/signoff/tse-2.0/` or `build/signoff/release-2.0/`, then `make own-checks-2.0`; the record run writes the `tse-2.0` rows |
 | `make signoff-3.0`, `make release-3.0`, `make signoff-record-3.0` | `signoff/tse-3.0.toml` | `build/tse-3.0/flow/`, `build/tse-3.0/handoff/`, with release 2.0's netlist from `build/tse-2.0/synth/` | `build/signoff/tse-3.0/` or `build/signoff/release-3.0/`, then `make own-checks-3.0`; the record run writes the `tse-3.0` rows |
 
-Each figure names the run that made it. The newest, runs/021, ran on commit e04fe4d, and the README was checked against runs/ at that run.
+Each figure names the run that made it. The newest, runs/021, ran on commit e04fe4d.
