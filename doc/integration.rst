@@ -105,8 +105,11 @@ figure of release 1.1.
 
 In release 1.0 the error count counts since the last core reset, modulo
 2**16, and a capture does not change it. Firmware that reads the count at
-long intervals therefore reads each error once with release 1.1, and a
-reading of 65,535 means at least that many.
+long intervals therefore reads each error once with release 1.1, unless a
+ring reset clears the captured value before it is shifted out, which
+includes a reset within k + 2 ring edges of the capture command
+(specification, section Command spacing), and a reading of 65,535 means at
+least that many.
 
 .. list-table:: Figures of release 1.1 (runs/009)
    :header-rows: 1

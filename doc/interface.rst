@@ -124,8 +124,9 @@ rising edge of ``clk``. ``res_ready`` and ``dec_valid`` never depend on the
 same cycle's ``res_valid`` or ``dec_ready``. ``res_valid`` acts on the
 residual buffer's write enable and ``dec_ready`` on the output queue's pop in
 their own cycle, so that every beat and every decision transfers exactly once.
-Both outputs are low while ``rst_n`` is low and in the first cycle after it
-rises.
+Both outputs are low while ``rst_n`` is low, and ``res_ready`` rises at the
+earliest at the second ``clk`` edge that samples ``rst_n`` high, so the first
+beat transfers at the third.
 
 Header word
 ===========
@@ -216,8 +217,11 @@ Cases that meet on one resource
        the error counter counts it (releases 1.0 and 1.1: not counted)
    * - Header with QP 79 or less
      - no error
-   * - Beat offered while ``res_ready`` or ``rst_n`` is low
+   * - Beat offered while ``res_ready`` is low
      - not taken; nothing is counted
+   * - Beat or decision at the first ``clk`` edge that samples ``rst_n`` low
+     - transfers, since both outputs are still high; the beat's CU is lost
+       without a decision, and nothing is counted
    * - Residual sample outside -1024..1023
      - saturated to that range
    * - Row engine read and intake write in one cycle
@@ -227,7 +231,8 @@ Cases that meet on one resource
        accepted header takes the new one
    * - Configuration copy and header acceptance in one cycle
      - the header takes the configuration from before the copy
-   * - ``res_valid`` in the first cycle after ``rst_n`` rises
+   * - ``res_valid`` at the first or second ``clk`` edge that samples
+       ``rst_n`` high
      - not taken, since ``res_ready`` is still low
    * - ``dec_ready`` low
      - the decision is held; the engines stall once the queue and the
@@ -316,7 +321,8 @@ Resets
      - macro contents, the ring, the hold register
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles
-     - chain (configuration to defaults, status to 0), both requests
+     - chain (configuration to defaults, status to 0), both requests, and
+       with them a capture not yet shifted out
      - the shadow, the core's active configuration
 
 A reset of one domain alone leaves the other running. A CU cut by ``rst_n``

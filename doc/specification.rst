@@ -41,7 +41,7 @@ integer. No kernel value lies exactly half-way between two integers.
 
 DCT-2 of length N (4 to 32) has ``C2_N[0][n] = 32`` and, for k > 0,
 ``C2_N[k][n] = round(32 * sqrt(2) * cos(pi * (2n+1) * k / (2N)))``.
-Every length takes its values from one table, ``T[j] =
+For k > 0, every length takes its values from one table, ``T[j] =
 round(32 * sqrt(2) * cos(pi * j / 64))`` for j = 0..32, indexed by the angle
 ``m = (k * (2n+1) * 32/N) mod 128`` folded into the first quadrant:
 
@@ -609,14 +609,17 @@ decision count adds one for each decision word that transfers on the
 ``dec_`` handshake and wraps modulo 2**16. The error count adds one for each
 protocol error (interface manual, section Cases that meet on one resource)
 and saturates at 65,535. An error is counted at the ``clk`` edge after the
-edge at which its beat transfers, and at most one error and one decision are
-counted at an edge.
+edge at which its beat transfers, and a decision at the edge after the edge
+at which it transfers, and at most one error and one decision are counted at
+an edge.
 
 The capture edge is the ``clk`` edge at which the core sees the synchronized
 capture request rise. At that edge the hold register takes both counts as
 they stood before it, and the error count takes the number of errors counted
 at that edge, 0 or 1. Every error is so counted exactly once, either in a
-captured value or in the count after that capture. A capture never changes
+captured value or in the count after that capture, unless a ring reset
+clears the captured value before it is shifted out, which includes a reset
+within k + 2 ring edges of the capture command. A capture never changes
 the decision count.
 
 .. list-table:: Error count around a capture edge c
