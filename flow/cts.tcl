@@ -403,6 +403,83 @@ foreach entry $macro_clocks {
   puts "clocks: [plain_name $inst] hung on [plain_name $parent] through [$macro_buffer_master getName]"
 }
 
+# The tree builder puts each root where its branches need it, as far as
+# 54 um from the clock pin on one layout, where the port's wire reached 62 ps
+# of slew. A longer wire is fed from a repeater beside the pin, through more
+# at most the feed distance apart.
+proc feed_clock_root {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set port_net [$bterm getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} {
+    fail "clock port $port drives [llength $loads] pins after the tree, not its root alone"
+  }
+  set root_input [lindex $loads 0]
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [[$root_input getInst] getLocation] root_x root_y
+  set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+  set count [expr {int(ceil($length / double([dbu $::clock_root_feed_distance])))}]
+  if {$count < 2} {
+    return
+  }
+  set master [[ord::get_db] findMaster $::clock_root_buffer]
+  $root_input disconnect
+  set net $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set repeater [odb::dbInst_create $block $master ${port}_root_feed_$index]
+    set output [odb::dbNet_create $block ${port}_root_feed_net_$index]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    $repeater setLocation [expr {$pin_x + ($root_x - $pin_x) * $index / $count}] \
+      [expr {$pin_y + ($root_y - $pin_y) * $index / $count}]
+    $repeater setPlacementStatus PLACED
+    set net $output
+  }
+  $root_input connect $net
+  puts [format "clocks: %s feeds its root %s %.1f um away through %d repeaters" \
+    $port [plain_name [$root_input getInst]] [um $length] $count]
+}
+
+if {$clock_root_feed_distance ne ""} {
+  foreach port {clk ring_clk} {
+    feed_clock_root $port
+  }
+}
+
+# A clock gate drives the root buffer of its branch, which the tree builder
+# puts where the branch needs it, up to 13 um from the gate. The gate is the
+# weakest driver of the tree, and two such root pins read 56 and 57 ps at SS
+# on one layout, so each root moves beside its gate.
+if {$clock_gate_root_beside} {
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      continue
+    }
+    lassign [$gate getLocation] x y
+    [lindex $loads 0] setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    incr moved
+  }
+  puts "clocks: $moved branch roots moved beside their clock gates"
+}
+
 # scan chains in tree order
 order_scan_chains
 

@@ -149,6 +149,11 @@ set macro_lead_reference leaf
 # a plane macro's clock buffer beside its pin, fed from the tap through
 # repeaters at most this far apart in um; empty: the buffer alone, halfway
 set macro_feed_distance ""
+# a clock port's wire to its tree's root, fed through repeaters at most this
+# far apart in um, the first beside the pin; empty: the wire alone
+set clock_root_feed_distance ""
+# 1: the root buffer of each gated branch beside its clock gate
+set clock_gate_root_beside 0
 set macro_lead_scene ss
 set clock_max_skew 20
 set clock_max_slew 55
