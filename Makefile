@@ -22,6 +22,7 @@ include release-2.0/release.mk
 include release-3.0/release.mk
 include release-3.0/checks.mk
 include release-3.0/hold-trace.mk
+include release-3.1/release.mk
 include scripts/power.mk
 
 .PHONY: all synth equiv bench lint signoff-early signoff-synth ci signoff release signoff-record clean FORCE
@@ -92,9 +93,10 @@ signoff-synth: $(SYNTH_DIR)/tse.v
 	$(SIGNOFF) --early $(SYNTH_DIR)/tse.v --out build/signoff-synth
 
 # what CI runs, the benches of releases 1.1 and 1.2 on their patched copies,
-# then the bench and placement of the grade and of release 2.0, and the lock
-# and placement of release 3.0, whose RTL and bench are release 2.0's, and
-# last the four early sign-offs side by side
+# then the bench and placement of the grade and of release 2.0, the lock
+# and placement of release 3.0, whose RTL and bench are release 2.0's, the
+# bench and placement of release 3.1, and last the five early sign-offs side
+# by side
 ci:
 	signoff run signoff/tse.toml -j 8 --only lock,design,bench,mutants,coverage --out build/signoff-ci
 	$(MAKE) place
@@ -115,12 +117,16 @@ ci:
 	signoff run signoff/tse-3.0.toml -j 8 --only lock --out build/signoff-ci-3.0
 	$(MAKE) release-3.0-place
 	$(MAKE) release-3.0-layout-check
-	$(MAKE) -j 4 -Otarget ci-early
+	$(MAKE) release-3.1-source
+	signoff run signoff/tse-3.1.toml -j 8 --only lock,design,bench --out build/signoff-ci-3.1
+	$(MAKE) release-3.1-place
+	$(MAKE) release-3.1-layout-check
+	$(MAKE) -j 5 -Otarget ci-early
 
 # Each early sign-off reads a placement that CI has built by now. The
 # placement targets are left out here, because two of them run at once would
 # both refresh release 2.0's shared synthesis stamps.
-CI_EARLY := block 1200 2.0 3.0
+CI_EARLY := block 1200 2.0 3.0 3.1
 
 .PHONY: ci-early $(CI_EARLY:%=ci-early-%)
 
@@ -137,6 +143,9 @@ ci-early-2.0:
 
 ci-early-3.0:
 	$(R30_SIGNOFF) --early $(R30_FLOW_DIR)/5_global_place.def --out build/signoff-early-3.0
+
+ci-early-3.1:
+	$(R31_SIGNOFF) --early $(R31_FLOW_DIR)/5_global_place.def --out build/signoff-early-3.1
 
 # the whole sign-off of the routed block, then the project's own checks
 signoff: eco gds handoff
