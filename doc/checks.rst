@@ -537,6 +537,23 @@ The configuration plants release 2.0's 13 faults in release 3.0's build.
 Those of the RTL patch the source and netlist that release 3.0 shares with
 release 2.0, and the weak clock buffer is caught at 55 ps.
 
+Checks of release 3.1
+---------------------
+
+Release 3.1 runs release 3.0's ten checks on its own folder, netlist, RTL
+and synthesis stages (``make own-checks-3.1``, each also a target with the
+prefix ``release-3.1-``), with one change: ``check-abstract-pins`` takes
+release 3.0's abstract as the reference and no outline of its own, so the
+SIZE, every signal pin's shape and the supply pins must equal release
+3.0's. ``release-3.1/release.mk`` sets them.
+
+The configuration plants release 3.0's 13 faults in release 3.1's build and
+source, and adds the fault of its own change,
+``admission_ignores_row_wait``, which the latency run catches. Its own
+goals hold the worst 16x16 and 32x32 latencies of the latency run's
+admission streams to the limits that the locked goals set on its
+back-to-back streams.
+
 Inputs
 ======
 

@@ -440,12 +440,18 @@ Admission rule
 The intake takes a header whenever it has none pending, into a pending
 register, and takes no rule into account for it. The residual beats of the
 pending CU wait (``res_ready`` low) until its rule holds. The intake keeps
-three counters of the work already admitted, each counting down by one a
-cycle to zero: ``row_left``, ``col_left`` and ``sec_left``, the cycles
-until the row engine, the column engine and the secondary transform have
-finished every admitted CU. With ``R(N) = rowpass(N) + N/4 + c_row``,
-``C(N) = colpass(N) + c_col`` and ``Q = 576 + c_sec``, the beats of a CU of
-size N are admitted when
+three counters of the work already admitted: ``row_left``, ``col_left`` and
+``sec_left``, the cycles until the row engine, the column engine and the
+secondary transform have finished every admitted CU. Each counts down by one
+a cycle to zero, except in a cycle in which the row engine holds an
+admitted CU but issues nothing: while the CU's plane set is still held by
+the column pass of the CU two places earlier, while the previous CU drains
+(section Row engine), or while the residual word that it needs next is not
+yet written. The counters then stand still, since the rule counts the last
+admitted CU's row pass from its admission at full pace, and every later pass
+of that CU is delayed by as many cycles as its row pass. With
+``R(N) = rowpass(N) + N/4 + c_row``, ``C(N) = colpass(N) + c_col`` and
+``Q = 576 + c_sec``, the beats of a CU of size N are admitted when
 
 * a residual buffer is free,
 * ``row_left <= N/4``: the row engine is done with the previous CU by the time
@@ -460,6 +466,13 @@ On admission ``row_left`` is set to R(N), ``col_left`` to R(N) + C(N), and
 with the RTL's parameters (``tse_pkg``). The rule is a latency rule only:
 buffer flags alone keep the data safe, so back-pressure on the decision port
 slows the engines without loss.
+
+Release 3.1 is the first to hold the counters, and releases 1.0 to 3.0 count
+down in every cycle. Their counters run ahead of the row engine while it
+waits, so the next CU can be admitted early and its decision can come later
+than the latency limit: in a stream that alternates 32x32 CUs with smaller
+ones at full rate, and after a CU whose beats come slowly or pause. Every
+decision word is still right.
 
 Resulting figures
 -----------------
@@ -491,6 +504,12 @@ Resulting figures
      - 3,273 on average for the workload's stream
      - none
      - within each size's limit
+     - as above
+   * - 32x32 CUs alternating with 16x16 or 8x8 CUs, and CUs after a 32x32
+       CU whose beats come one cycle in 50 or pause for 400 cycles
+     - not measured
+     - none
+     - 2,034 for 16x16 and 12,089 for 32x32 at worst, from release 3.1
      - as above
 
 The latency limit is twice the bound plus 40 cycles. The intervals and
