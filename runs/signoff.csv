@@ -101,3 +101,34 @@ tse-3.0,setup_slack_ns,0.027703
 tse-3.0,synth_cells,52511
 tse-3.0,timed_endpoints,64820
 tse-3.0,wire_length_um,512873
+tse-3.1,admission_cu16_latency_lane_cycles,23928
+tse-3.1,admission_cu32_latency_lane_cycles,144588
+tse-3.1,bench_admission_cu16_latency,2034
+tse-3.1,bench_admission_cu32_latency,12089
+tse-3.1,bench_admission_cu8_latency,740
+tse-3.1,bench_cu16_cycles,1049
+tse-3.1,bench_cu16_latency,2034
+tse-3.1,bench_cu32_cycles,8217
+tse-3.1,bench_cu32_latency,12089
+tse-3.1,bench_cu8_cycles,609
+tse-3.1,bench_cu8_latency,740
+tse-3.1,bench_lanes,12
+tse-3.1,bench_mixed_cycles,3273.38
+tse-3.1,cell_area_um2,10671.9
+tse-3.1,core_area_um2,30705.6
+tse-3.1,core_power_mw,15.3249
+tse-3.1,cu16_lane_cycles,12588
+tse-3.1,cu16_latency_lane_cycles,23928
+tse-3.1,cu32_lane_cycles,98604
+tse-3.1,cu32_latency_lane_cycles,144588
+tse-3.1,die_area_um2,30705.6
+tse-3.1,excepted_endpoints,312
+tse-3.1,exceptions,10
+tse-3.1,hold_slack_ns,0.006793
+tse-3.1,max_delays_ns,0.889
+tse-3.1,period_ns,0.889
+tse-3.1,power_mw,68.5821
+tse-3.1,setup_slack_ns,0.025895
+tse-3.1,synth_cells,52536
+tse-3.1,timed_endpoints,64820
+tse-3.1,wire_length_um,510501
