@@ -55,6 +55,11 @@ On release 2.0's RTL with the bench patch, at 12 lanes::
     BENCH FAIL latency of CU 100 of stream alternate16, case workload16 CU 1 (size code 1),
       is 2176 cycles, over the limit of 2173.33
 
+Release 1.2's RTL (the frozen RTL with the patches of releases 1.1 and
+1.2, whose intake counts as release 1.0's) fails on the same CU with the
+same 2,176 cycles, and its streams' worst latencies are release 2.0's
+(9,300 cycles for a 16x16 CU, 20,270 for a 32x32 CU).
+
 At 20 lanes the latency run stops first at its figure check, which holds
 the specification's figures at 12 lanes only, so the runs at 16 and 20
 lanes below were read with ``+max_failures``. The worst latency of each

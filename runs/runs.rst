@@ -323,3 +323,50 @@ means the stage did not reach that figure. Each row names its record.
      - 0 router; default draw passes
      - SIGNOFF PASS, 29 checks, 13 of 13 faults; ``runs/signoff.csv`` and
        the final DEF unchanged
+   * - 022 admission counters, releases 2.0 and 3.1 at 12, 16 and 20 lanes
+     - 3d39ce5 to 1bd40bc
+     - bench on the RTL (latency run with the admission streams, long
+       variant, random streams)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - release 2.0's RTL over the latency limit (2,176 cycles at the 100th
+       CU); release 3.1's at 740, 2,034 and 12,089 cycles; 52,536 cells
+   * - 023 release 3.1, layout 1
+     - release 3.1's files uncommitted, on 3d39ce5
+     - routed ECO
+     - +16 (flow)
+     - 0
+     - +8 at FF (flow)
+     - 0
+     - 0 router
+     - 30,705.6; ``check-clock-slew`` fails at ``clk``'s root (62.4 ps)
+   * - 023 release 3.1, layout 2
+     - the same, with the root feed of d15ac31 uncommitted
+     - routed ECO
+     - -
+     - -
+     - -
+     - 0
+     - 0 router
+     - ``check-clock-slew`` fails at two gated roots (57.2, 56.3 ps)
+   * - 023 release 3.1, layout 3, the released one
+     - e0072c8
+     - routed ECO, GDS, views
+     - +16.2 (flow)
+     - 0
+     - +8.1 at FF (flow)
+     - 0
+     - 0 router
+     - 30,705.6; final DEF 104e11e7...; every own check passes
+   * - 023 release 3.1's record run
+     - 1bd40bc
+     - whole sign-off with ``--record``
+     - +25.9 (sign-off)
+     - 0
+     - +6.79 at FF (sign-off)
+     - 0
+     - 0 router; default draw passes
+     - SIGNOFF PASS, 29 checks, 14 of 14 faults
