@@ -69,10 +69,20 @@ release gives what a top changes to take it.
        the M9 straps at the same pitch (section Release 3.0)
      - release 2.0's, which are release 1.2's
      - none, since the outline and pin positions are new
+   * - 3.1
+     - ``build/tse-3.1/handoff/`` (``make release-3.1-handoff``)
+     - release 3.0's
+     - release 3.0's, checked equal by ``check-abstract-pins``
+     - release 3.0's
+     - 3.0, with every view taken again
 
 Releases 1.1 and 1.2 keep every view of release 1.0 but the netlist, layout,
 timing views, parasitics and the abstract's obstructions. The grade and
-release 2.0 are new layouts, so a top takes every view of them.
+releases 2.0, 3.0 and 3.1 are new layouts, so a top takes every view of
+them. Releases 1.0 to 3.0 can break the decision latency limit after a
+32x32 CU in streams that alternate it with smaller CUs, and after a CU
+whose beats come slowly or pause (specification, section Admission rule);
+release 3.1 keeps it.
 
 Release 1.1
 ===========
@@ -406,6 +416,71 @@ and the residual macros' clocks stay with their registers. The static drop
 is worst at the clock buffer of ``u_plane_b1`` in the top row under the
 notch line, where the M9 straps that reach the notch end. The power figures count each macro with its
 view's 3.16 mW and the specification's 3.5 mW.
+
+Release 3.1
+===========
+
+Release 3.1 (``doc/release-3.1.rst``) is release 2.0's function with the
+admission mend: the intake's counters stand still while the row engine
+holds an admitted CU and issues nothing, so that every decision comes
+within the latency limit in the streams where releases 1.0 to 3.0 can break
+it (section Decision latency). Decision words, throughput bounds, ports,
+constraints and power measures are release 2.0's. ``make
+release-3.1-handoff`` writes its views to ``build/tse-3.1/handoff/`` under
+the same names as the block's.
+
+The die, notch, macro places, signal pins and supply pins are release
+3.0's, and ``check-abstract-pins`` finds the two abstracts equal in size,
+signal pins and supply pins. A top that holds release 3.0 keeps its
+floorplan, pin access and SDC, and takes every view of release 3.1, since
+everything inside the outline is laid out anew. The timing views were
+written one corner a session from an SDC without the driving cell.
+
+.. list-table:: Figures of release 3.1 (runs/023) beside release 3.0 (runs/019)
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - Setup at SS, ``func``
+     - +27.7 ps
+     - +25.9 ps
+   * - Hold at FF, ``func`` and ``shift``
+     - +6.48 ps
+     - +6.79 ps
+   * - Mean clock arrival at the ``clk`` port registers at SS
+       (``check-port-registers``)
+     - 287.4 ps
+     - 283.1 ps
+   * - Cells, taps and fill aside
+     - 58,391
+     - 58,038
+   * - Power at TT on the workload, one block
+     - 69.09 mW
+     - 68.58 mW
+   * - Power outside the macros, one block
+     - 15.83 mW
+     - 15.32 mW
+   * - Power for sixteen blocks
+     - 1,105 mW
+     - 1,097 mW
+   * - Power outside the macros, sixteen blocks
+     - 253 mW
+     - 245 mW
+   * - Static drop
+     - 0.70% on VDD (4.87 mV), 0.87% on VSS (6.11 mV)
+     - 0.70% on VDD (4.93 mV), 1.03% on VSS (7.23 mV)
+
+The clock reaches release 3.1's port registers about 4 ps earlier at SS
+than release 3.0's, so a top that balanced its tree to release 3.0
+balances it again to release 3.1's timing views. Hold at FF inside the
+block is +6.79 ps, which covers the 4 to 6 ps by which flat timing at a top
+was seen to read a block's hold worse. The plane macros' clocks lead the
+registers that launch into them by 39.5 to 73.1 ps at SS and 25.4 to
+44.1 ps at FF on the flow's extraction. The static drop on VSS is worst at
+the clock buffer of ``u_plane_b1``, as in release 3.0. The power figures
+count each macro with its view's 3.16 mW and the specification's 3.5 mW.
+
 
 Views
 =====
@@ -1050,25 +1125,42 @@ of the planes feed the column engine's operand streams across the bar, with
 (``u_col.capture_set[1].capture_plane[2].word[18]`` to
 ``u_col.stream[0].parity[0].word[18]``).
 
-.. list-table:: Decision latency, from the last residual beat
+.. list-table:: Decision latency, from the last residual beat (cycles)
    :header-rows: 1
 
    * - CU
-     - Worst case of the bench (cycles)
-     - Limit (cycles)
+     - Back-to-back and mixed streams, every release
+     - Admission streams, releases 1.0 to 3.0
+     - Admission streams, release 3.1
+     - Limit
    * - 8x8
+     - 740
+     - 740
      - 740
      - none
    * - 16x16
      - 2,034
+     - over the limit from the 50th pair of 32x32 and 16x16 CUs (2,176),
+       and 9,300 after a 32x32 CU whose beats come one cycle in 50
+     - 2,034
      - 2,173
    * - 32x32
      - 12,089
+     - 20,270 after a slow 32x32 CU and an 8x8 CU
+     - 12,089
      - 17,106
 
-The latency is the ``latency`` run of the bench on the RTL at 12 lanes (``make
-bench``), which the routed block keeps cycle for cycle since it meets its
-clock. The limit is the specification's, twice the bound plus 40 cycles.
+The latencies are the ``latency`` run of the bench on the RTL at 12 lanes,
+which the routed block keeps cycle for cycle since it meets its clock. Its
+back-to-back and mixed cases are in every release's bench, and its
+admission streams (32x32 CUs alternating with 16x16 and 8x8 CUs at full
+rate, and CUs after a 32x32 CU whose beats come slowly or pause) in release
+3.1's (``make release-3.1-bench``; runs/022 gives release 2.0's RTL in the
+same streams). The limit is the specification's, twice the bound plus 40
+cycles. A top that takes release 1.0 to 3.0 must allow for decisions later
+than the limit in such streams. Release 3.1 kept the limit in every stream
+tried, among them random streams of 400 CUs with slow and pausing sources
+(runs/022).
 
 Estimates
 ---------
